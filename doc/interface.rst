@@ -1,0 +1,188 @@
+txdpd interface
+===============
+
+txdpd has four streams and one clock. Samples enter on TX in and leave on TX out, the observation
+receiver returns the transmitted signal on the loopback stream, and firmware talks to the block with
+command words that ride in the idle slots of TX in and with readback packets on the status stream.
+Every input goes straight into a register and every output comes straight from one. A sample carries
+16-bit I in bits 15:0 and 16-bit Q in bits 31:16.
+
+Ports
+-----
+
+=====================  ====  =====  ==================================================================
+Port                   Dir   Width  Function
+=====================  ====  =====  ==================================================================
+clk                    in    1      core clock, 943 ps (10 ns in scan shift)
+rst_n                  in    1      reset, active low, asynchronous
+tx_in_tdata            in    32     sample (tuser = 0) or command word (tuser = 1)
+tx_in_tvalid           in    1      AXI4-Stream valid
+tx_in_tuser            in    1      1 for a command word
+tx_in_tlast            in    1      accepted and not used
+tx_in_tready           out   1      high whenever the block is out of reset
+tx_out_data            out   32     predistorted sample
+tx_out_valid           out   1      tx_out_data holds a sample
+lb_in_data             in    32     loopback sample
+lb_in_valid            in    1      lb_in_data holds a sample
+status_data            out   32     readback word
+status_valid           out   1      status_data holds a word
+status_last            out   1      last word of a readback packet
+scan_en                in    1      scan shift enable, 0 in functional mode
+scan_in                in    16     scan chain inputs
+scan_out               out   16     scan chain outputs
+=====================  ====  =====  ==================================================================
+
+TX in
+-----
+
+A beat is transferred at a rising edge with tx_in_tvalid and tx_in_tready high. tx_in_tready is high
+in every cycle out of reset, so the source never waits. A beat with tx_in_tuser = 0 is a sample. A beat
+with tx_in_tuser = 1 is a command word, which takes the sample's place and leaves a bubble on TX out.
+A cycle with tx_in_tvalid low also leaves a bubble.
+
+Each command is one beat:
+
+=========  =======  ========================================================================
+Opcode     Bits     Command
+=========  =======  ========================================================================
+0x1        31:28    register write: address in 23:16, data in 15:0
+0x2        31:28    register read: address in 23:16
+0x3        31:28    capture read: set in 27 (0 = A, 1 = B), memory in 26:25 (0 = x, 1 = q,
+                    2 = f), first word in 15:8, word count minus one in 7:0
+=========  =======  ========================================================================
+
+Unused bits are ignored. Any other opcode, and a capture read of memory 3, is dropped and sets the
+sticky bit CMD_ERR. Register writes take effect in the order of the stream, and a write followed by a
+read of the same register returns the new value.
+
+TX out
+------
+
+tx_out_valid is high for one cycle per sample, in input order. A sample accepted at edge n leaves the
+output register at edge n+12, so a testbench that drives and samples on rising edges counts 13 cycles
+from acceptance to output. Bubbles keep their places.
+
+Loopback
+--------
+
+lb_in_valid marks a sample. f(n), the loopback of output sample y(n), must arrive exactly LB_DELAY
+cycles after y(n) was on TX out, and the gaps of tx_out_valid must repeat on lb_in_valid. The block
+stores loopback samples only during a capture and ignores them otherwise.
+
+Status
+------
+
+The status stream has no ready. A register read returns one word with status_last high::
+
+    status_data = { address[7:0], 8'h00, value[15:0] }
+
+A capture read returns the requested count of 32-bit words of the chosen memory, from the first word
+on, wrapping from 255 to 0, with status_last on the last one. Words of one packet may have gaps
+(status_valid low) where the capture or the estimator uses the same memory in that cycle. Packets come
+in the order of their requests and never interleave.
+
+The readback engine queues four requests besides the one it is serving. A request that finds the queue
+full is dropped and sets the sticky bit RB_OVF. Two requests close together are therefore answered one
+after the other, the second packet starting at the earliest in the cycle after the first one's last
+word. A register is read when its word is put on the stream, not when the request arrives.
+
+Register map
+------------
+
+Registers are 16 bits. Reads of an unused address return 0, and writes to it or to a read-only register
+are ignored.
+
+=======  ============  ====  ========  ===========================================================
+Address  Name          Acc.  Reset     Function
+=======  ============  ====  ========  ===========================================================
+0x00     CAP           RO    0xD10M    bits 3:0 M (3), bits 15:8 0xD1
+0x01     CTRL          RW    0x0000    bit 0 LOOP, bit 1 CAPTURE (write 1), bit 2 ESTIMATE (write 1)
+0x02     STATUS        RO    0x0000    state and sticky bits, below; a read clears the sticky bits
+0x03     SWAP          WO    -         a write of any value requests a swap
+0x04     LAMBDA_SHIFT  RW    8         L, 8 to 12; a write outside clamps to the nearer end
+0x05     STEP          RW    2         s in bits 2:0
+0x06     DELTA         RW    0x1000    initial covariance diagonal, signed Q8.8 (16.0)
+0x07     SETTLE        RW    64        cycles between a swap and the next capture in the loop
+0x08     LB_DELAY      RW    0         loop delay in cycles, bits 9:0
+0x09     GLB_RE        RW    0x4000    loop gain g_lb, real part, Q2.14 (1.0)
+0x0A     GLB_IM        RW    0x0000    loop gain g_lb, imaginary part
+0x0B     BLOCKS        RO    0         blocks completed (swaps made by the estimator), wraps
+0x0C     UPD_INTERVAL  RO    0         cycles between the starts of the last two updates
+0x0D     UPD_CYCLES    RO    0         longest update of the last block, start to last write
+0x40+2i  COEF_RE(i)    RW    note      shadow coefficient i, real part, Q2.14
+0x41+2i  COEF_IM(i)    RW    0         shadow coefficient i, imaginary part
+=======  ============  ====  ========  ===========================================================
+
+Coefficient i runs from 0 to 4M (0x40 to 0x59 at M = 3). COEF_RE(0) resets to 0x4000 (1.0) and all
+others to 0. CTRL bits 1 and 2 read as 0. The CAPTURE and ESTIMATE requests are ignored while LOOP is
+set.
+
+STATUS bits:
+
+====  ==========  ==============================================================================
+Bit   Name        Meaning
+====  ==========  ==============================================================================
+0     CAPTURING   a capture is in progress
+1     ESTIMATING  a block is being estimated, or its correction is being loaded
+2     OWNED       the estimator owns the shadow bank and the swap
+3     LAST_SET    set of the last completed capture (0 = A, 1 = B)
+4     FRESH_A     set A was captured after the latest swap
+5     FRESH_B     set B was captured after the latest swap
+6     HOLD        the loop waits for firmware's swap
+8     FW_DROP     sticky: a firmware shadow write or swap was dropped in the ownership window
+9     COV_OVF     sticky: a covariance write-back saturated
+10    RB_OVF      sticky: a readback request was dropped
+11    STALE       sticky: an ESTIMATE request named a stale set and was ignored
+12    CMD_ERR     sticky: a command word had an unknown opcode or memory
+13    ABORTED     sticky: a firmware write or swap aborted a capture or a block
+15    CLIP        reserved, reads 0
+====  ==========  ==============================================================================
+
+A sticky bit is set by its event and cleared when a STATUS word is put on the stream. An event in the
+cycle of the read sets the bit again after the clear, so it is never lost.
+
+Manual capture and estimation
+-----------------------------
+
+With LOOP clear, a write of CTRL with bit 1 set starts a capture into the set after the last one
+captured (A after reset). Its first sample is the first sample accepted after the command word. A
+CAPTURE request during a capture or a block is ignored. A write with bit 2 set starts a block on the
+last captured set if that set is fresh, otherwise it sets STALE and does nothing. A block ends with
+the correction and a swap, which make both sets stale.
+
+Requests that meet
+------------------
+
+=============================================  =========================================================
+Case                                           Outcome
+=============================================  =========================================================
+Shadow write or SWAP while OWNED               dropped, FW_DROP set; the estimator's load and swap go on
+Shadow write or SWAP during a capture or a     the capture or block is abandoned (ABORTED), the
+block, before OWNED                            write or swap takes effect, and with LOOP set the loop
+                                               holds (HOLD) until a firmware SWAP
+Partial shadow write, then SWAP                the active bank takes the whole shadow bank: the written
+                                               coefficients and the newest values of the others
+SWAP while a capture read is in progress       the readback continues; stored samples do not change
+Coefficient read during a swap                 returns the shadow value, which a swap never changes
+Coefficient read during the estimator's load   returns the value before or after that coefficient's
+                                               update, depending on the cycle; the order is free
+CAPTURE or ESTIMATE while LOOP is set          ignored
+Capture read of the set being captured         returns old and new samples, in an order that is free
+Capture read while the estimator reads the     the estimator goes first; the packet has gaps
+same set
+Two readback requests close together           answered in order, one packet after the other
+Command word between samples                   applied at once; the command's slot is a bubble on TX out
+LAMBDA_SHIFT, STEP, DELTA, GLB written during  used from the next block on
+a block
+LB_DELAY written during a capture              used from the next capture on
+=============================================  =========================================================
+
+Reset
+-----
+
+rst_n resets the whole block, and must be low for at least 16 cycles with the clock running. The
+internal reset follows rst_n three edges later. In reset, tx_in_tready, tx_out_valid and status_valid
+are low, loopback samples are ignored, all registers return to their reset values, a capture, block or
+readback in progress is abandoned without a last word, and queued readback requests are lost. The
+memories keep their contents, but both capture sets are stale after reset. tx_in_tready rises at the
+fourth edge after rst_n rises, and a beat at that edge is accepted.

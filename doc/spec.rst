@@ -1,0 +1,287 @@
+txdpd specification
+===================
+
+txdpd is the transmit predistorter of one transmit chain. It sits between crest-factor reduction and
+the DAC interface, takes one complex sample per cycle at 1.06 GHz, and corrects IQ gain and phase
+imbalance, LO leakage and mild PA memory effects with a widely linear memory polynomial. A recursive
+least-squares (RLS) estimator fits the polynomial from loopback captures, and the block applies the
+result to itself between blocks of samples. Ports, packets and registers are in interface.rst, and
+this page is the reference for everything behind them.
+
+Model
+-----
+
+For each tap m = 0 .. M-1 the filter takes two basis samples, the rounded input x(n-m) and its cubic
+term q(n-m) = x(n-m)|x(n-m)|^2. Each basis sample u enters through a direct and a conjugate
+coefficient, a*u + b*conj(u), which is computed as a real 2x2 product::
+
+    re_out = (ar + br)*ur + (bi - ai)*ui
+    im_out = (ai + bi)*ur + (ar - br)*ui
+
+A tap therefore costs eight 12 x 12 multipliers and the filter 8M. The complex DC term c is added to the
+sum, and the output saturator clips each rail to 16 bits. The estimator solves for N = 4M+1 complex
+unknowns, ordered as its regressor::
+
+    phi = [ x(n), q(n), conj(x(n)), conj(q(n)), x(n-1), ..., conj(q(n-M+1)), 1 ]
+
+Coefficient i is the one that multiplies phi_i: index 4m is a1 (direct, on x), 4m+1 is a3 (direct, on
+q), 4m+2 is b1 (conjugate, on x), 4m+3 is b3 (conjugate, on q), and index 4M is c. The build parameter
+M is 3 (accepted range 2 to 4), so N = 13.
+
+Number formats
+--------------
+
+Values are two's complement. Qa.b has a bits left of the binary point, sign included, and b bits right
+of it. Every narrowing that drops fraction bits rounds to nearest with ties away from zero, as in the
+floating-point multiplier of the EDAboard thread "Floating point multiplication using VHDL" (its
+rounding step), and then saturates to the narrower width. For a signed integer v and a shift s >= 1::
+
+    rnd(v, s) = (v + 2^(s-1) - (v < 0)) >> s        (arithmetic shift)
+    sat_w(v)  = min(max(v, -2^(w-1)), 2^(w-1) - 1)
+
+so rnd(5, 1) = 3, rnd(-5, 1) = -3, rnd(-6, 2) = -2. Where a width leaves room for every value that can
+reach it, the saturation is named below as unreachable and is not built.
+
+=====================  ========  ==========  ==============================================
+Quantity               Width     Format      Note
+=====================  ========  ==========  ==============================================
+TX in sample x         16        Q1.15       each rail, I in bits 15:0, Q in 31:16
+basis x12              12        Q1.11       sat12(rnd(x, 4))
+squared magnitude m2   13 (uns.) Q2.11       rnd(x12r^2 + x12i^2, 11), at most 4096
+cubic basis q12        12        Q2.10       sat12(rnd(x12 * m2, 12)), holds -2 (twice full scale)
+shadow coefficient     16        Q2.14       a, b and c, each rail
+active matrix entry    12        Q2.10       sat12(rnd(sum of two shadow rails, 4))
+active DC term         16        Q2.14       copied unchanged
+product on x12         18        Q3.15       rnd(x12 * entry, 6), saturation unreachable
+product on q12         19        Q4.15       rnd(q12 * entry, 5), saturation unreachable
+filter sum             23        Q8.15       exact sum of 4M products per rail plus 2*c
+TX out sample y        16        Q1.15       sat16(filter sum), a clip if it saturates
+loop gain g_lb         16        Q2.14       register, reset 1.0
+=====================  ========  ==========  ==============================================
+
+The estimator works on the formats below. Its multiplier operands are 28 and 18 bits, and every
+complex product goes exactly into a 48-bit accumulator, which wraps (the formats keep realistic signals
+far from the wrap; a wrap is not detected).
+
+=====================  ========  ==========  ==============================================
+Quantity               Width     Format      Note
+=====================  ========  ==========  ==============================================
+regressor phi_i        18        Q2.16       x: X << 1, q: Q << 2, constant: 65536
+covariance P_ij        28        Q8.20       upper triangle, diagonal imaginary part 0
+initial diagonal       16        Q8.8        register DELTA, signed, written as DELTA << 12
+g = P*phi              28        Q10.18      sat28(rnd(acc, 18))
+denominator d          32        Q14.18      sat32(lambda_int + rnd(acc, 16))
+reciprocal mantissa y  18        Q1.17       unsigned, 0.5 < y <= 1 before saturation
+gain k                 18        Q2.16       sat18(rnd(g * y_signed, 1 + p))
+a priori error err     28        Q4.24       sat28(rnd(acc, 16))
+weights w              28        Q4.24       cleared at the start of a block
+=====================  ========  ==========  ==============================================
+
+Forward path
+------------
+
+The forward path takes one complex sample per cycle. A configuration word or an idle slot takes the
+place of a sample and leaves a bubble (tx_out_valid low) in the same position of the output stream.
+Nothing ever stalls the stream: tx_in_tready is low only in reset.
+
+Basis. Each rail of x is rounded to x12 = sat12(rnd(x, 4)). The squared magnitude is formed exactly,
+m2 = rnd(x12r^2 + x12i^2, 11) (13 bits, unsigned), and each rail of q is q12 = sat12(rnd(x12 * m2, 12)).
+Note that an input rail of 32760 rounds to 2048, which saturates to 2047 (0.99951), and that both rails
+at -32768 give q12 = -2048 on both rails (-2.0). The saturation of q12 is reachable only at +2048.
+
+Taps. A delay line holds x12 and q12 for taps 0 to M-1. Bubbles do not advance it, so the taps always
+hold the last M samples.
+
+Filter. For each tap and each basis (x12 or q12) the active bank holds four 12-bit entries::
+
+    e11 = sat12(rnd(ar + br, 4))    e12 = sat12(rnd(bi - ai, 4))
+    e21 = sat12(rnd(ai + bi, 4))    e22 = sat12(rnd(ar - br, 4))
+
+where ar, ai, br, bi are the shadow values (Q2.14) of the coefficient pair. The products e11*ur,
+e12*ui (real rail) and e21*ur, e22*ui (imaginary rail) are each rounded to Q.15 (shift 6 on x12,
+shift 5 on q12) and summed exactly with the DC term (2*c, the Q2.14 value as Q.15). The sum saturates
+to 16 bits, and a saturation of either rail is a clip.
+
+Latency. A sample accepted at rising edge n appears on tx_out_data with tx_out_valid from edge n+12,
+so a testbench that drives on one edge and samples on the next sees 13 cycles. The stages are the
+input register, decode, four basis stages, two multiply and round stages, three adder-tree stages, DC
+add and saturate, and the output register. The loopback alignment assumes at most 16.
+
+Coefficient register
+--------------------
+
+The coefficient register has a shadow bank (N complex values, 16 bits a rail) and an active bank (the
+12-bit matrix entries of the 2M filter pairs and the 16-bit DC term). Firmware writes the shadow bank
+through the register interface, and the estimator adds its correction to it through an update port,
+one coefficient a cycle. A swap is a parallel copy of the whole shadow bank into the active bank, with
+the rounding above, so the shadow bank never changes in a swap and always holds the newest set.
+
+A swap takes effect between two samples. The DC term's copy is delayed by the pipeline stages between
+the multiplier inputs and the DC add, so every output sample is computed wholly with the old set or
+wholly with the new one, and the samples after the first new one are all new.
+
+Reset values: the shadow and the active bank hold the identity (a1 of tap 0 equal to 1.0, all other
+coefficients 0), so the block passes the rounded input through.
+
+Learning loop
+-------------
+
+A block of estimation runs on one capture set. A set holds 256 consecutive samples of the input x
+(16 bits a rail), its cubic term q (q12 << 4, Q2.14) and the loopback sample f aligned to x. The two
+sets, A and B, are used alternately.
+
+Loopback alignment. The observation receiver returns f(n), the loopback of output sample y(n), on
+lb_in with lb_in_valid, exactly LB_DELAY cycles (register, 0 to 1023) after y(n) was on tx_out with
+tx_out_valid, and it repeats tx_out_valid's gaps. The delay counts clock cycles, never valid samples, so
+bubbles before and during a capture do not shift the pairs. Firmware measures the loop delay and writes
+LB_DELAY.
+
+Capture. A capture writes x(n) and q(n) of 256 consecutive input samples into the target set, and
+f(n) of the same samples as they arrive. It completes when the 256th f has been written. The set is then
+fresh. Every swap, from firmware or from the estimator, makes both sets stale, and a stale set is never
+estimated.
+
+Estimation of a block. The estimator takes LAMBDA_SHIFT (L), STEP (s), DELTA and g_lb when the block
+starts, clears w, and writes DELTA*I into the covariance copy that the first update reads. It then makes
+257-M updates, for n = M-1 .. 255, since the first M-1 samples of a set only fill the taps. After the
+last update it adds 2^-s*conj(w) to the shadow bank and requests a swap. One update is, in exact
+integer arithmetic (all products complex, P_ji = conj(P_ij) for j > i)::
+
+    phi     regressor of sample n from X[n-m], Q[n-m] as in Model
+    g_i     = sat28(rnd(sum_j P_ij * phi_j, 18))
+    d       = sat32(lambda_int + rnd(Re sum_i conj(phi_i) * g_i, 16))
+    err     = sat28(rnd((X[n] << 25) - ((g_lb * F[n]) << 11) - sum_i conj(w_i) * phi_i, 16))
+    (y, p)  = reciprocal of d, below
+    k_i     = sat18(rnd(g_i * y_signed, 1 + p))
+    w_i     = sat28(w_i + rnd(k_i * conj(err), 16))
+    t_ij    = P_ij - rnd(k_i * conj(g_j), 14)                       (j >= i)
+    P_ij    = sat28(t_ij + rnd(t_ij, L))                             (imaginary part 0 for i = j)
+
+Each rnd and sat acts on the real and imaginary parts apart. The last line is the division by the
+forgetting factor lambda = 1/(1 + 2^-L), L from 8 to 12, which is an exact shift and add. lambda_int is
+the integer nearest to 2^(18+L)/(2^L+1): 261124, 261633, 261888, 262016 and 262080 for L = 8 to 12.
+A saturation in the covariance write-back sets the sticky status bit COV_OVF. Directions with no
+excitation (silent input, or q below one LSB) grow by 1/lambda each update, at most 2.7 times over a
+block at L = 8.
+
+Reciprocal. The reciprocal unit takes the magnitude a = |d| (31 bits; a = 0 is taken as 1 with the sign
+positive), finds the position p of its leading one (0 to 30), and normalizes it to the 18-bit mantissa
+m = a >> (p-17) or a << (17-p) (truncated), so that m/2^17 lies in [1, 2). A 64-entry table indexed by
+bits 16:11 of m gives the seed::
+
+    y0 = nearest integer to 2^24 / (129 + 2*index)
+
+and two Newton steps refine it, each on the unit's own 18 x 18 multiplier::
+
+    t = rnd(m * y, 17)
+    y = rnd(y * (2^18 - t), 17)
+
+The result saturates to 2^17 - 1, and y_signed is y with the sign of d. Then 1/d = y_signed * 2^(18-p)
+/ 2^17, which is why k takes a shift of 1 + p.
+
+Correction. After the last update, shadow coefficient i becomes sat16(shadow_i + rnd(conj(w_i), 10 +
+s)) for each rail, with s from 0 to 7 (register STEP). The recursion fits e = w^H*phi with e = x -
+g_lb*f, so the correction is conj(w).
+
+Loop control. With CTRL.LOOP set, the block runs the loop by itself: it waits SETTLE cycles, captures
+into the set after the last one captured, estimates that set, adds the correction, swaps, and starts
+again with the settle delay. A capture is therefore armed only after the swap that applied the previous
+estimate, and a set taken under older coefficients is never estimated. Firmware can also run the steps
+one by one with the CAPTURE and ESTIMATE requests of CTRL while LOOP is clear (interface.rst).
+
+Ownership of the shadow bank. From the estimator's last update until its swap, the estimator owns the
+shadow bank and the swap. A firmware shadow write or swap request in that window is dropped and sets
+the sticky bit FW_DROP. Outside the window, the first firmware shadow write or swap request aborts any
+capture or block in progress (sticky bit ABORTED when one was in progress), and the loop holds until
+firmware's swap. After that swap it waits the settle delay and arms a fresh capture. A firmware set
+therefore goes on air whole, and only corrections measured under it are added to it.
+
+Covariance banks and schedule
+-----------------------------
+
+The upper triangle of P has T = N(N+1)/2 entries (91 at M = 3), numbered row by row. Entry t is kept in
+bank t mod 4 at address t div 4, with real and imaginary parts in separate 64 x 28 macros. Each of the
+four banks has an A and a B copy. Each update reads one copy and writes the other, so no single-port
+macro is read and written in one cycle, and the next update reads the copy just written.
+
+An update is started every INTERVAL cycles, 256 at M = 3 (122 at M = 2, 438 at M = 4; the interval
+scales at most with N^2 from 256 at N = 13). Its phases are g = P*phi on both lanes (one entry a cycle,
+lane 0 along the row, lane 1 scattering conj(P_ij)*phi_i to g_j off the diagonal), s = phi^H*g, the
+reciprocal with the a priori error computed on the lanes meanwhile, the gain k, the weights, and the
+covariance write-back at two entries a cycle. The update's length, from its start to its last
+covariance write, is less than the interval. The registers UPD_INTERVAL and UPD_CYCLES report both,
+measured by the block, for the testbench's figures.
+
+Clocks, reset and modes
+-----------------------
+
+There is one clock, clk: 943 ps in functional mode and 10 ns in scan shift. The clock runs during
+reset. Clock gates are instances of the clock_gate wrapper, whose test enable is scan_en and whose
+enable is ORed with the local reset. The two coefficient banks, the estimator between blocks and the
+capture write path are gated.
+
+rst_n is active low and asynchronous to clk. A two-stage synchronizer followed by one more register
+gives the internal reset, and every other register takes a synchronous reset from it, so the internal
+reset follows rst_n after three clock edges in both directions. rst_n must stay low for at least 16
+cycles of clk (the reset's minimum length). That covers the synchronizer and the reset register (3
+cycles), the longest pipeline whose valid bits must clear (13), and leaves a margin. The memories are
+not cleared by reset. What reset does and when the ports work again is in interface.rst.
+
+Modes are func (scan_en = 0) and shift (scan_en = 1, clk at 100 MHz). Every register but the
+synchronizer's first stage is scanned, in 16 chains of about equal length, stitched by placement. No
+chain ends on the synchronizer's first stage.
+
+Units and size
+--------------
+
+=================  ==============================================================  ============
+Unit               Function                                                         Cells (plan)
+=================  ==============================================================  ============
+u_rx_decode        TX in register, splits samples from command words                1,000
+u_regs             registers, loop control, readback engine, status stream          2,500
+u_basis            x12, m2 and q12, pipelined                                       2,500
+u_taps             delay line of x12 and q12                                        800
+u_filter           8M multipliers, rounding, adder trees, DC add                    13,000
+u_sat              output saturator and TX out register                             600
+u_coef             shadow and active banks, update port, swap                       3,000
+u_capture          capture control, alignment counter, six capture macros           1,200
+u_est/u_est_seq    estimator sequencer, regressor load, covariance bank port        3,000
+u_est/u_est_lane*  two complex MAC lanes, 28 x 18 bits into 48-bit accumulators     16,000
+u_est/u_est_vec    register files for g, phi, k and w                               3,500
+u_est/u_recip      reciprocal unit                                                  2,500
+=================  ==============================================================  ============
+
+The cell counts are the plan's, to be replaced by the first synthesis's.
+
+Memories
+--------
+
+=================  =====  ====================================================================
+Macro              Count  Use
+=================  =====  ====================================================================
+fakeram7_64x28     16     covariance banks 0 to 3, real and imaginary, copies A and B (sram_cov)
+fakeram7_256x32    6      capture sets A and B, each with x, q and f (sram_cap)
+=================  =====  ====================================================================
+
+Both macros are single port with a registered read (rd_out valid after the edge that takes the
+address), and each stands behind its wrapper. The kit has a typical view only, so every figure that
+rests on them is an estimate.
+
+Late changes
+------------
+
+Two changes are planned after netlist freeze. Each is a script on the routed database, proved equal to
+the changed RTL, with the clock tree frozen and at most 2% of the instances moved. New flops join an
+existing clock leaf and an existing scan chain.
+
+Denominator floor. The reciprocal unit takes max(d, FLOOR) in place of d, as a signed comparison, with
+FLOOR = 0.25 (2^16 in Q14.18). The floor is selected when d is negative or when bits 30:16 of d are all
+zero, so negative, zero and small positive denominators are all caught. It sits between the d register
+and the normalizer, so the base revision keeps at least 250 ps of slack on that stage. A negative DELTA
+makes the covariance negative definite, which gives a test the denominators it needs.
+
+Sticky clip flag. STATUS bit 15 (CLIP) is set when the output saturator clips either rail of a sample,
+and cleared like the other sticky bits when STATUS is read. It reads 0 in the base revision.
+
+ECO room. About 10% of free area is left near u_recip, u_sat and the readback engine, and groups of
+spare gates (no spare flops) are scattered over the core.
