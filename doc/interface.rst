@@ -99,7 +99,7 @@ Address  Name          Acc.  Reset     Function
 0x01     CTRL          RW    0x0000    bit 0 LOOP, bit 1 CAPTURE (write 1), bit 2 ESTIMATE (write 1)
 0x02     STATUS        RO    0x0000    state and sticky bits, below; a read clears the sticky bits
 0x03     SWAP          WO    -         a write of any value requests a swap
-0x04     LAMBDA_SHIFT  RW    8         L, 8 to 12; a write outside clamps to the nearer end
+0x04     LAMBDA_SHIFT  RW    8         L, 8 to 12; a write below 8 gives 8, above 12 gives 12
 0x05     STEP          RW    2         s in bits 2:0
 0x06     DELTA         RW    0x1000    initial covariance diagonal, signed Q8.8 (16.0)
 0x07     SETTLE        RW    64        cycles between a swap and the next capture in the loop
@@ -115,7 +115,7 @@ Address  Name          Acc.  Reset     Function
 
 Coefficient i runs from 0 to 4M (0x40 to 0x59 at M = 3). COEF_RE(0) resets to 0x4000 (1.0) and all
 others to 0. CTRL bits 1 and 2 read as 0. The CAPTURE and ESTIMATE requests are ignored while LOOP is
-set.
+set and while HOLD is set. The data of LAMBDA_SHIFT is read as unsigned.
 
 STATUS bits:
 
@@ -128,7 +128,7 @@ Bit   Name        Meaning
 3     LAST_SET    set of the last completed capture (0 = A, 1 = B)
 4     FRESH_A     set A was captured after the latest swap
 5     FRESH_B     set B was captured after the latest swap
-6     HOLD        the loop waits for firmware's swap
+6     HOLD        a firmware shadow write was made; captures and blocks wait for firmware's swap
 8     FW_DROP     sticky: a firmware shadow write or swap was dropped in the ownership window
 9     COV_OVF     sticky: a covariance write-back saturated
 10    RB_OVF      sticky: a readback request was dropped
@@ -148,7 +148,8 @@ With LOOP clear, a write of CTRL with bit 1 set starts a capture into the set af
 captured (A after reset). Its first sample is the first sample accepted after the command word. A
 CAPTURE request during a capture or a block is ignored. A write with bit 2 set starts a block on the
 last captured set if that set is fresh, otherwise it sets STALE and does nothing. A block ends with
-the correction and a swap, which make both sets stale.
+the correction and a swap, which make both sets stale. ESTIMATING clears only after that swap has
+been made.
 
 Requests that meet
 ------------------
@@ -158,8 +159,8 @@ Case                                           Outcome
 =============================================  =========================================================
 Shadow write or SWAP while OWNED               dropped, FW_DROP set; the estimator's load and swap go on
 Shadow write or SWAP during a capture or a     the capture or block is abandoned (ABORTED), the
-block, before OWNED                            write or swap takes effect, and with LOOP set the loop
-                                               holds (HOLD) until a firmware SWAP
+block, before OWNED                            write or swap takes effect; after a write, HOLD is set
+                                               until a firmware SWAP, in either mode
 Partial shadow write, then SWAP                the active bank takes the whole shadow bank: the written
                                                coefficients and the newest values of the others
 SWAP while a capture read is in progress       the readback continues; stored samples do not change

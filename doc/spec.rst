@@ -33,8 +33,8 @@ Number formats
 
 Values are two's complement. Qa.b has a bits left of the binary point, sign included, and b bits right
 of it. Every narrowing that drops fraction bits rounds to nearest with ties away from zero, as in the
-floating-point multiplier of the EDAboard thread "Floating point multiplication using VHDL" (its
-rounding step), and then saturates to the narrower width. For a signed integer v and a shift s >= 1::
+floating-point multiplier of the EDAboard thread "Floating point multiplication using VHDL" (the
+description at the head of its multiplier code), and then saturates to the narrower width. For a signed integer v and a shift s >= 1::
 
     rnd(v, s) = (v + 2^(s-1) - (v < 0)) >> s        (arithmetic shift)
     sat_w(v)  = min(max(v, -2^(w-1)), 2^(w-1) - 1)
@@ -48,7 +48,7 @@ Quantity               Width     Format      Note
 TX in sample x         16        Q1.15       each rail, I in bits 15:0, Q in 31:16
 basis x12              12        Q1.11       sat12(rnd(x, 4))
 squared magnitude m2   13 (uns.) Q2.11       rnd(x12r^2 + x12i^2, 11), at most 4096
-cubic basis q12        12        Q2.10       sat12(rnd(x12 * m2, 12)), holds -2 (twice full scale)
+cubic basis q12        12        Q2.10       rnd(x12 * m2, 12), holds -2 (twice full scale)
 shadow coefficient     16        Q2.14       a, b and c, each rail
 active matrix entry    12        Q2.10       sat12(rnd(sum of two shadow rails, 4))
 active DC term         16        Q2.14       copied unchanged
@@ -59,14 +59,16 @@ TX out sample y        16        Q1.15       sat16(filter sum), a clip if it sat
 loop gain g_lb         16        Q2.14       register, reset 1.0
 =====================  ========  ==========  ==============================================
 
-The estimator works on the formats below. Its multiplier operands are 28 and 18 bits, and every
+The estimator works on the formats below. The conjugate entries of phi are formed exactly inside the
+products (by the sign of the partial products), so conj(q) of a rail at -2.0 counts as +2.0 although
++131072 does not fit the 18-bit operand. Its multiplier operands are 28 and 18 bits, and every
 complex product goes exactly into a 48-bit accumulator, which wraps (the formats keep realistic signals
 far from the wrap; a wrap is not detected).
 
 =====================  ========  ==========  ==============================================
 Quantity               Width     Format      Note
 =====================  ========  ==========  ==============================================
-regressor phi_i        18        Q2.16       x: X << 1, q: Q << 2, constant: 65536
+regressor phi_i        18        Q2.16       x: X << 1, q: Q << 2, constant: 65536 (note)
 covariance P_ij        28        Q8.20       upper triangle, diagonal imaginary part 0
 initial diagonal       16        Q8.8        register DELTA, signed, written as DELTA << 12
 g = P*phi              28        Q10.18      sat28(rnd(acc, 18))
@@ -85,12 +87,13 @@ place of a sample and leaves a bubble (tx_out_valid low) in the same position of
 Nothing ever stalls the stream: tx_in_tready is low only in reset.
 
 Basis. Each rail of x is rounded to x12 = sat12(rnd(x, 4)). The squared magnitude is formed exactly,
-m2 = rnd(x12r^2 + x12i^2, 11) (13 bits, unsigned), and each rail of q is q12 = sat12(rnd(x12 * m2, 12)).
+m2 = rnd(x12r^2 + x12i^2, 11) (13 bits, unsigned), and each rail of q is q12 = rnd(x12 * m2, 12).
 Note that an input rail of 32760 rounds to 2048, which saturates to 2047 (0.99951), and that both rails
-at -32768 give q12 = -2048 on both rails (-2.0). The saturation of q12 is reachable only at +2048.
+at -32768 give q12 = -2048 on both rails (-2.0). q12 spans -2048 to 2046, so its saturation is
+unreachable and not built.
 
 Taps. A delay line holds x12 and q12 for taps 0 to M-1. Bubbles do not advance it, so the taps always
-hold the last M samples.
+hold the last M samples. Reset clears the taps to zero.
 
 Filter. For each tap and each basis (x12 or q12) the active bank holds four 12-bit entries::
 
@@ -164,8 +167,8 @@ A saturation in the covariance write-back sets the sticky status bit COV_OVF. Di
 excitation (silent input, or q below one LSB) grow by 1/lambda each update, at most 2.7 times over a
 block at L = 8.
 
-Reciprocal. The reciprocal unit takes the magnitude a = |d| (31 bits; a = 0 is taken as 1 with the sign
-positive), finds the position p of its leading one (0 to 30), and normalizes it to the 18-bit mantissa
+Reciprocal. The reciprocal unit takes the magnitude a = min(|d|, 2^31 - 1) (31 bits; a = 0 is taken as
+1 with the sign positive), finds the position p of its leading one (0 to 30), and normalizes it to the 18-bit mantissa
 m = a >> (p-17) or a << (17-p) (truncated), so that m/2^17 lies in [1, 2). A 64-entry table indexed by
 bits 16:11 of m gives the seed::
 
