@@ -1,0 +1,20 @@
+// Covariance memory, 64 words of 28 bits
+module sram_cov (
+  input  wire        clk,
+  input  wire        enable,
+  input  wire        write,
+  input  wire [5:0]  address,
+  input  wire [27:0] write_data,
+  output wire [27:0] read_data
+);
+
+  fakeram7_64x28 u_macro (
+    .rd_out  (read_data),
+    .addr_in (address),
+    .we_in   (write),
+    .wd_in   (write_data),
+    .clk     (clk),
+    .ce_in   (enable)
+  );
+
+endmodule
