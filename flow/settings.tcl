@@ -1,0 +1,73 @@
+# txdpd layout settings, read by every stage
+
+set design txdpd
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set build_dir [expr {[info exists ::env(PNR_BUILD)] ? $::env(PNR_BUILD) : "build/pnr"}]
+set netlist_file [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/txdpd.v"}]
+set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/txdpd_func.sdc"}]
+set thread_count [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 4}]
+
+# Libraries
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+set slow_libs {}
+foreach {vt tag} {L LVT R RVT SL SLVT} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  foreach family {AO INVBUF OA SIMPLE} {
+    lappend slow_libs {*}[glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${tag}_SS_nldm_2*.lib.gz]
+  }
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${tag}_SS_nldm_220123.lib
+}
+set macro_masters {fakeram7_256x32 fakeram7_64x28}
+foreach master $macro_masters {
+  lappend cell_lefs $platform_dir/lef/$master.lef
+  lappend slow_libs $platform_dir/lib/NLDM/$master.lib
+}
+
+# Kit cells barred from repair, as in the platform; the x4 flop has no scan twin
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* DFFL* ICG*}
+
+# Floorplan
+set site_name asap7sc7p5t
+set target_utilization 0.45
+set utilization_tolerance 0.005
+set core_margin 2.16
+set macro_halo 1.0
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set tap_limit 30
+
+# Layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set rail_layers {M1 M2}
+set strap_layers {M8 M9}
+
+# Scan
+set scan_chain_count 16
+set scan_chain_spread 0.05
+set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
+
+# Placement
+set place_density 0.60
+set eco_free_share 0.10
+
+# Stage start
+proc load_stage {odb} {
+  foreach lib $::slow_libs { read_liberty $lib }
+  read_db $odb
+  set_thread_count $::thread_count
+}
+
+proc macro_instances {master_pattern hierarchy} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $master_pattern [[$inst getMaster] getName]] &&
+        [regexp "^\\\\?${hierarchy}\[./\]" [$inst getName]]} {
+      lappend found [list [$inst getName] $inst]
+    }
+  }
+  return [lmap entry [lsort -dictionary -index 0 $found] {lindex $entry 1}]
+}
