@@ -8,11 +8,11 @@ import sys
 import traceback
 
 from signals import Channel, band_limited, fit_widely_linear
-from txdpd_model import (CAPTURE_WORDS, REG_COEF, REG_CTRL, REG_STATUS, STALE, CMD_ERR, Txdpd,
+from txdpd_model import (CAPTURE_WORDS, DESIGN_M, REG_COEF, REG_CTRL, REG_STATUS, STALE, CMD_ERR, Txdpd,
                          active_entries, basis, estimate_block, filter_output, identity_shadow,
                          lambda_int, reciprocal, regressor, rnd, sat, to_signed, unpack)
 
-M = 3
+M = DESIGN_M
 
 # Every check below fails on at least one mutant of txdpd_model.py in
 # check_mutations.py, named in the check's first comment.
@@ -328,7 +328,7 @@ def check_case_files():
     # mutant: x12 products rounded by 5 bits
     # The committed cases must be what the model gives for their own stimulus.
     cases = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'tests', 'cases')
-    names = sorted(name for name in os.listdir(cases) if os.path.isdir(os.path.join(cases, name)))
+    names = sorted(name for name in os.listdir(cases) if os.path.isfile(os.path.join(cases, name, "stim.hex")))
     assert names, 'no cases in %s' % cases
 
     def load(name, file_name):

@@ -1,6 +1,9 @@
 """Bit-exact reference model of txdpd."""
 
 CAPTURE_WORDS = 256
+
+# memory depth of the built design
+DESIGN_M = 2
 ACC_BITS = 48
 
 
@@ -270,7 +273,7 @@ class Txdpd:
     next wait. Each sample's loopback value is handed in with loopback().
     """
 
-    def __init__(self, M=3):
+    def __init__(self, M=DESIGN_M):
         self.M = M
         self.N = 4 * M + 1
         self.regs = {REG_CTRL: 0, REG_LAMBDA_SHIFT: 8, REG_STEP: 2, REG_DELTA: 0x1000,

@@ -5,7 +5,7 @@
 // forms 1/d, and the covariance matrix lives in sixteen single-port macros, four banks in two copies
 // that take turns being read and written. The estimator's clock is stopped between blocks.
 module est #(
-  parameter M = 3
+  parameter M = 2
 ) (
   input  wire        clk,
   input  wire        reset,

@@ -5,7 +5,7 @@
 // issues the lane operations, drives the covariance macros (each update reads one copy and writes
 // the other), registers their read data and reads the next sample from the capture set.
 module est_seq #(
-  parameter M = 3
+  parameter M = 2
 ) (
   input  wire        clk,
   input  wire        reset,

@@ -4,7 +4,7 @@
 // It selects the operands of both lanes from them, serves the file reads of their accumulate stages
 // and takes their rounded results back.
 module est_vec #(
-  parameter M = 3
+  parameter M = 2
 ) (
   input  wire        clk,
 
