@@ -95,7 +95,7 @@ are ignored.
 =======  ============  ====  ========  ===========================================================
 Address  Name          Acc.  Reset     Function
 =======  ============  ====  ========  ===========================================================
-0x00     CAP           RO    0xD10M    bits 3:0 M (3), bits 15:8 0xD1
+0x00     CAP           RO    0xD102   bits 3:0 M (2), bits 15:8 0xD1
 0x01     CTRL          RW    0x0000    bit 0 LOOP, bit 1 CAPTURE (write 1), bit 2 ESTIMATE (write 1)
 0x02     STATUS        RO    0x0000    state and sticky bits, below; a read clears the sticky bits
 0x03     SWAP          WO    -         a write of any value requests a swap
@@ -113,7 +113,7 @@ Address  Name          Acc.  Reset     Function
 0x41+2i  COEF_IM(i)    RW    0         shadow coefficient i, imaginary part
 =======  ============  ====  ========  ===========================================================
 
-Coefficient i runs from 0 to 4M (0x40 to 0x59 at M = 3). COEF_RE(0) resets to 0x4000 (1.0) and all
+Coefficient i runs from 0 to 4M (0x40 to 0x51 at M = 2). COEF_RE(0) resets to 0x4000 (1.0) and all
 others to 0. CTRL bits 1 and 2 read as 0. The CAPTURE and ESTIMATE requests are ignored while LOOP is
 set and while HOLD is set. The data of LAMBDA_SHIFT is read as unsigned.
 

@@ -26,7 +26,8 @@ unknowns, ordered as its regressor::
 
 Coefficient i is the one that multiplies phi_i: index 4m is a1 (direct, on x), 4m+1 is a3 (direct, on
 q), 4m+2 is b1 (conjugate, on x), 4m+3 is b3 (conjugate, on q), and index 4M is c. The build parameter
-M is 3 (accepted range 2 to 4), so N = 13.
+M is 2 (accepted range 2 to 4), so N = 9. M was set at the first synthesis to come nearest the planned
+50,000 cells (Units and size).
 
 Number formats
 --------------
@@ -202,17 +203,17 @@ therefore goes on air whole, and only corrections measured under it are added to
 Covariance banks and schedule
 -----------------------------
 
-The upper triangle of P has T = N(N+1)/2 entries (91 at M = 3), numbered row by row. Entry t is kept in
+The upper triangle of P has T = N(N+1)/2 entries (45 at M = 2), numbered row by row. Entry t is kept in
 bank t mod 4 at address t div 4, with real and imaginary parts in separate 64 x 28 macros. Each of the
 four banks has an A and a B copy. Each update reads one copy and writes the other, so no single-port
 macro is read and written in one cycle, and the next update reads the copy just written.
 
-An update is started every INTERVAL cycles, 256 at M = 3 (122 at M = 2, 438 at M = 4; the interval
-scales at most with N^2 from 256 at N = 13). Its phases are g = P*phi on both lanes (one entry a cycle,
+An update is started every INTERVAL cycles: 122 at M = 2 (256 at M = 3, 438 at M = 4). The interval
+may grow at most with N^2 from 256 cycles at N = 13, which allows 122.7 at M = 2. Its phases are g = P*phi on both lanes (one entry a cycle,
 lane 0 along the row, lane 1 scattering conj(P_ij)*phi_i to g_j off the diagonal), s = phi^H*g, the
 reciprocal with the a priori error computed on the lanes meanwhile, the gain k, the weights, and the
 covariance write-back at two entries a cycle. The update's length, from its start to its last
-covariance write, is less than the interval. The registers UPD_INTERVAL and UPD_CYCLES report both,
+covariance write, is less than the interval: 109 cycles at M = 2 (184 at M = 3, 283 at M = 4). The registers UPD_INTERVAL and UPD_CYCLES report both,
 measured by the block, for the testbench's figures.
 
 Clocks, reset and modes
@@ -237,24 +238,31 @@ chain ends on the synchronizer's first stage.
 Units and size
 --------------
 
-=================  ==============================================================  ============
-Unit               Function                                                         Cells (plan)
-=================  ==============================================================  ============
-u_rx_decode        TX in register, splits samples from command words                1,000
-u_regs             registers, loop control, readback engine, status stream          2,500
-u_basis            x12, m2 and q12, pipelined                                       2,500
-u_taps             delay line of x12 and q12                                        800
-u_filter           8M multipliers, rounding, adder trees, DC add                    13,000
-u_sat              output saturator and TX out register                             600
-u_coef             shadow and active banks, update port, swap                       3,000
-u_capture          capture control, alignment counter, six capture macros           1,200
-u_est/u_est_seq    estimator sequencer, regressor load, covariance bank port        3,000
-u_est/u_est_lane*  two complex MAC lanes, 28 x 18 bits into 48-bit accumulators     16,000
-u_est/u_est_vec    register files for g, phi, k and w                               3,500
-u_est/u_recip      reciprocal unit                                                  2,500
-=================  ==============================================================  ============
+The first synthesis counted 46,024 cells at M = 2, 55,042 at M = 3 and 64,604 at M = 4, with the
+synthesis script of tools/ at the slow corner (runs/ gives the run), so M = 2 was chosen. The estimator
+came out larger than planned, mostly in its register files, where the scatter lane's 48-bit partial
+sums share storage with g. The counts below are of that M = 2 netlist, before scan and placement.
 
-The cell counts are the plan's, to be replaced by the first synthesis's.
+=================  ==============================================================  =======  ======
+Unit               Function                                                         Plan     M = 2
+                                                                                    (M = 3)
+=================  ==============================================================  =======  ======
+u_rx_decode        TX in register, splits samples from command words                1,000    115
+u_regs             registers, loop control, readback engine, status stream          2,500    1,319
+u_basis            x12, m2 and q12, pipelined                                       2,500    1,345
+u_taps             delay line of x12 and q12                                        800      97
+u_filter           8M multipliers, rounding, adder trees, DC add                    13,000   6,974
+u_sat              output saturator and TX out register                             600      312
+u_coef             shadow and active banks, update port, swap                       3,000    3,522
+u_capture          capture control, alignment counter, six capture macros           1,200    997
+u_est/u_est_seq    estimator sequencer, regressor load, covariance bank port        3,000    2,203
+u_est/u_est_lane*  two complex MAC lanes, 28 x 18 bits into 48-bit accumulators     16,000   16,214
+u_est/u_est_vec    register files for g, phi, k and w                               3,500    7,649
+u_est/u_recip      reciprocal unit                                                  2,500    1,947
+u_est, other       covariance bank multiplexers, clock gate                         -        2,800
+top, other         reset synchronizer, glue                                         -        530
+Total                                                                               49,600   46,024
+=================  ==============================================================  =======  ======
 
 Memories
 --------
