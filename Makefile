@@ -1,0 +1,65 @@
+# txdpd build
+
+BUILD := build
+THREADS := 4
+
+SYNTH_DIR := $(BUILD)/synth
+EQUIV_DIR := $(BUILD)/equiv
+EQUIV_WALL_S := 3600
+
+RTL_FILES := $(sort $(wildcard rtl/*.v))
+SDC_FUNC := constraints/txdpd_func.sdc
+SDC_SHIFT := constraints/txdpd_shift.sdc
+
+# Slow-corner libraries: sequential cells in LVT only, logic in all three thresholds, macros last
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+LIBS_SS := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+    $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))
+LIBS_MACRO := $(LIB_DIR)/fakeram7_64x28.lib $(LIB_DIR)/fakeram7_256x32.lib
+# Layout may resize flops into the other thresholds, so proofs of later netlists read them too.
+LIBS_SEQ_OTHER := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
+
+# The placement flow writes this netlist; equiv-place takes another by PLACED_NETLIST=path.
+PLACED_NETLIST ?= $(BUILD)/pnr/2_place.v
+
+comma := ,
+space := $(subst ,, )
+
+.PHONY: all synth equiv-synth equiv-place clean FORCE
+.DELETE_ON_ERROR:
+all: synth
+
+synth: $(SYNTH_DIR)/txdpd.v $(SYNTH_DIR)/cells_by_unit.txt
+	@cat $(SYNTH_DIR)/summary.txt $(SYNTH_DIR)/cells_by_unit.txt
+
+equiv-synth: $(EQUIV_DIR)/synth/verdict.txt
+	@cat $<
+
+equiv-place: $(EQUIV_DIR)/place/verdict.txt
+	@cat $<
+
+# Checksum stamps
+# A stamp is rewritten only when the content of its inputs or the tools' versions change, so a stage is
+# redone after an edit and not after a mere touch.
+define checksum
+	@mkdir -p $(@D)
+	@{ $(TOOL_VERSIONS); sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+$(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl FORCE
+	$(call checksum,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl)
+
+$(EQUIV_DIR)/synth.sha256: $(SYNTH_DIR)/txdpd.v FORCE
+	$(call checksum,$(RTL_FILES) $(SYNTH_DIR)/txdpd.v tools/tools.mk)
+
+$(EQUIV_DIR)/place.sha256: $(PLACED_NETLIST) $(SYNTH_DIR)/txdpd.v FORCE
+	$(call checksum,$(RTL_FILES) $(PLACED_NETLIST) $(SYNTH_DIR)/txdpd.v tools/tools.mk tools/drop_ports.tcl)
+
+CLEAN_DIRS += $(SYNTH_DIR) $(EQUIV_DIR)
+clean:
+	rm -rf $(CLEAN_DIRS)
+
+include tools/tools.mk
+-include flow/pnr.mk
