@@ -1,0 +1,69 @@
+# Tools and the recipes that use their own options
+
+SYNTH := gatesyn
+PNR := laypnr -threads $(THREADS) -no_init -no_splash -exit
+SIM := poppy
+EQUIV := eqcheck
+
+TOOL_VERSIONS = $(SYNTH) --version; $(EQUIV) --version
+
+# Synthesis
+# The netlist, its inner stages (hints for the equivalence check) and the reports come from one run.
+$(SYNTH_DIR)/txdpd.v: $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages
+	$(SYNTH) tools/synth.tcl $(SYNTH_DIR) $(SDC_FUNC) $(THREADS) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-6]|PROOF-001' $(SYNTH_DIR)/synth.log > $(SYNTH_DIR)/summary.txt
+
+$(SYNTH_DIR)/cells_by_unit.txt: $(SYNTH_DIR)/txdpd.v tools/cells_by_unit.tcl
+	tclsh tools/cells_by_unit.tcl $< $(LIBS_SS) $(LIBS_MACRO) > $@.new
+	mv $@.new $@
+
+# Equivalence
+# Where the reference has values that the RTL leaves open (an x, a read past an end), any value of the
+# netlist passes there: golden_x turns to dont_care, and the findings are printed so that the weaker
+# claim is seen.
+define equiv_job
+	golden_x=free; \
+	if grep -E '^(x|undriven|full_case|parallel_case) ' $(1)/in/ref.findings; then \
+	    golden_x=dont_care; echo "the RTL leaves the values above open: golden_x is dont_care"; fi; \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'txdpd'"; \
+	  echo "verilog_design2_top: 'txdpd'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(realpath $(LIBS_SS) $(LIBS_SEQ_OTHER) $(LIBS_MACRO))))]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: $$golden_x"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk']"; \
+	  echo "hints: ['in/stages']"; \
+	  $(if $(2),echo "constants: $(2)";) \
+	  echo "threads: $(THREADS)"; \
+	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
+	  echo "report_json: 'report.json'"; \
+	  echo "log_file: 'eqcheck.log'"; \
+	} > $(1)/job.yaml
+endef
+
+# eqcheck refuses paths through the build link and inputs in its own folder, so each proof runs in the
+# real folder and reads copies one folder below.
+# $(1) folder, $(2) netlist, $(3) ports to take off, $(4) constants
+define equiv_run
+	rm -rf $(1) && mkdir -p $(1)/in
+	$(SYNTH) ref --top txdpd $(addprefix --lib ,$(LIBS_SS) $(LIBS_MACRO)) $(addprefix --remove-port ,$(3)) \
+	    -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(RTL_FILES) > $(1)/ref.log 2>&1 \
+	    || { cat $(1)/ref.log; exit 1; }
+	$(if $(3),tclsh tools/drop_ports.tcl txdpd $(2) $(1)/in/net.v $(3),cp $(2) $(1)/in/net.v)
+	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+	$(call equiv_job,$(1),$(4))
+	(cd -P $(1) && exec $(EQUIV) --config job.yaml > eqcheck.out 2>&1); status=$$?; \
+	    if [ $$status -ne 0 ]; then tail -n 20 $(1)/eqcheck.out; echo "equivalence not proved (exit $$status)"; exit 1; fi
+	grep 'Verdict:' $(1)/eqcheck.out > $(1)/verdict.txt
+endef
+
+$(EQUIV_DIR)/synth/verdict.txt: $(EQUIV_DIR)/synth.sha256
+	$(call equiv_run,$(EQUIV_DIR)/synth,$(SYNTH_DIR)/txdpd.v)
+
+$(EQUIV_DIR)/place/verdict.txt: $(EQUIV_DIR)/place.sha256
+	$(call equiv_run,$(EQUIV_DIR)/place,$(PLACED_NETLIST),scan_out,{scan_en: 0})
