@@ -96,9 +96,13 @@ set capture_gap [expr {$west_column_x - $capture_end}]
 if {$capture_gap < 16.0} {
   error [format "only %.2f um between the capture and covariance macros" $capture_gap]
 }
+# Stacked banks are kept five M4 tracks apart: the bottom pin of a bank
+# sits 48 nm from its edge, too close to the next bank's obstruction for
+# the router's end-of-line and corner spacing.
+set bank_gap 0.24
 set row 0
 foreach {west east} $covariance_macros {
-  set y [expr {$core_y + $row * $bank_height}]
+  set y [expr {$core_y + $row * ($bank_height + $bank_gap)}]
   place_macro -macro_name [$west getName] -location [list [expr {$core_x + $west_column_x}] $y] -orientation MY -exact
   place_macro -macro_name [$east getName] -location [list [expr {$core_x + $east_column_x}] $y] -orientation R0 -exact
   incr row

@@ -82,3 +82,62 @@ ir-place: $(PNR_DIR)/2_place.odb flow/ir.tcl
 	grep -E 'Net  |Worstcase IR|Percentage' $(PNR_DIR)/2_place_ir.log
 
 CLEAN_DIRS += $(PNR_DIR)
+
+# Clock tree, routing and the final views
+.PHONY: cts route final gds reports reports-bad
+
+PNR_LATE := flow/corners.tcl $(PNR_COMMON) flow/timing.tcl $(SDC_FUNC)
+
+cts: $(PNR_DIR)/3_cts.odb
+	@cat $(PNR_DIR)/reports/3_cts.slack.rpt
+
+route: $(PNR_DIR)/5_route.odb
+	@cat $(PNR_DIR)/reports/4_groute.slack.rpt
+
+final: $(PNR_DIR)/6_final.def $(PNR_DIR)/final.png
+	@cat $(PNR_DIR)/reports/6_final.slack.rpt
+
+gds: $(PNR_DIR)/6_final.gds
+
+$(PNR_DIR)/3_cts.odb: $(PNR_DIR)/2_place.odb flow/cts.tcl $(PNR_LATE)
+	$(call pnr_stage,flow/cts.tcl,3_cts)
+
+$(PNR_DIR)/4_groute.odb: $(PNR_DIR)/3_cts.odb flow/route.tcl $(PNR_LATE)
+	$(call pnr_stage,flow/route.tcl,4_groute,ROUTE_STEP=global)
+
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/4_groute.odb flow/route.tcl $(PNR_LATE)
+	$(call pnr_stage,flow/route.tcl,5_route,ROUTE_STEP=detailed)
+
+$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v &: $(PNR_DIR)/5_route.odb flow/final.tcl $(PNR_LATE)
+	$(call pnr_stage,flow/final.tcl,6_final)
+
+$(PNR_DIR)/final.png: $(PNR_DIR)/6_final.def flow/final_image.tcl
+	PNR_BUILD=$(PNR_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/final_image.tcl > $(PNR_DIR)/final_image.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/final_image.log; exit 1; }
+
+# GDS merge: the DEF's wiring with the kit's cell layouts. The SRAMs have
+# no layout in the kit and stay empty cells.
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def flow/gds.py
+	klayout -zz -rd def_file=$(PNR_DIR)/6_final.def -rd top=txdpd -rd gds_file=$@ -r flow/gds.py > $(PNR_DIR)/6_gds.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/6_gds.log; exit 1; }
+
+# Own measurements on the final layout, at the slow corner
+OWN_REPORT = PNR_BUILD=$(PNR_DIR) LAYOUT_DEF=$(1) openroad -no_init -no_splash -exit $(2) > $(3) 2>&1; \
+    status=$$?; grep -E 'PASS|FAIL' $(3); exit $$status
+
+reports: $(PNR_DIR)/6_final.def scripts/clock_report.tcl scripts/vt_share.tcl
+	@$(call OWN_REPORT,$(PNR_DIR)/6_final.def,scripts/clock_report.tcl,$(PNR_DIR)/reports/clock_report.txt)
+	@$(call OWN_REPORT,$(PNR_DIR)/6_final.def,scripts/vt_share.tcl,$(PNR_DIR)/reports/vt_share.txt)
+
+# Each own measurement must fail on its bad case: $(1) case, $(2) script, $(3) the line that must fail
+define bad_case
+	sh tests/cases/$(1)/make_case.sh $(PNR_DIR)/6_final.def $(PNR_DIR)/bad/$(1)
+	PNR_BUILD=$(PNR_DIR) LAYOUT_DEF=$(PNR_DIR)/bad/$(1)/6_final.def openroad -no_init -no_splash -exit $(2) \
+	    > $(PNR_DIR)/bad/$(1)/report.txt 2>&1; status=$$?; grep -E 'PASS|FAIL' $(PNR_DIR)/bad/$(1)/report.txt; \
+	    if [ $$status -ne 0 ] && grep -q '^$(3) *FAIL' $(PNR_DIR)/bad/$(1)/report.txt; then \
+	        echo "$(1) failed as it must"; else echo "$(1) was not caught"; exit 1; fi
+endef
+
+reports-bad: $(PNR_DIR)/6_final.def scripts/clock_report.tcl scripts/vt_share.tcl
+	$(call bad_case,clock_report_bad,scripts/clock_report.tcl,skew)
+	$(call bad_case,vt_share_bad,scripts/vt_share.tcl,slvt_share)

@@ -1,0 +1,191 @@
+# Clock tree, timing repair at both corners and legalization
+source flow/settings.tcl
+source flow/corners.tcl
+load_corners $build_dir/2_place.odb
+source flow/timing.tcl
+set block [ord::get_db_block]
+file mkdir $build_dir/reports
+
+# Tree layers and wire values
+# The platform's clock wire estimate (51 ohm/um) is that of the lower
+# layers; the trunk runs on M5 to M7, so the tree is sized with M5's values.
+set_routing_layers -signal $signal_layers -clock $tree_layers
+set_wire_rc -clock -layer M5
+
+# Input buffers
+# Every input that switches enters through a buffer of its own, so that
+# its load outside does not depend on the logic behind it.
+buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
+
+# Macro clock pins
+# The tree builder would give the 22 SRAMs a tree of their own, clocked
+# well ahead of the registers. Their clock pins are taken off before the
+# tree is built and hung on the register tree afterwards, beside the
+# nearest register of the same clock branch.
+proc register_clock_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock] || ![$iterm isInputSignal]} { continue }
+    if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} { lappend pins [list $inst [[$iterm getMTerm] getName]] }
+  }
+  return $pins
+}
+
+proc pin_location {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set macro_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} { continue }
+  set pin [$inst findITerm clk]
+  set net [$pin getNet]
+  if {$net eq "NULL"} { error "[$inst getName] has no clock" }
+  set siblings [register_clock_pins $net]
+  if {[llength $siblings] == 0} { error "no register shares the clock net [$net getName] of [$inst getName]" }
+  lappend macro_clocks [list $inst [pin_location $pin] $siblings]
+  $pin disconnect
+}
+puts "macro clock pins taken off the tree: [llength $macro_clocks]"
+
+# Trunk rule
+# Double spacing on the nets above the leaves keeps signal wires from
+# coupling onto the long runs. A wider wire is not used, since the kit's
+# width tables and cuts do not allow it on M5 to M7.
+create_ndr -name clock_trunk -spacing *2
+
+# Tree
+# Low-threshold buffers only, as the architecture asks for clock cells.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set tree_skew 40
+set tree_slew 60
+clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_buffer BUFx8_ASAP7_75t_L \
+  -max_skew $tree_skew -max_slew $tree_slew -apply_ndr none
+
+# Trunk nets are those whose loads are all tree cells or gates.
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} { continue }
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} { set leaf 1; break }
+  }
+  if {!$leaf} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr trunk_nets
+  }
+}
+puts "trunk nets with the double rule: $trunk_nets"
+
+# Macro clock buffers
+# A macro clock pin loads 25 fF, as much as a whole leaf of registers, so
+# each macro gets a buffer of its own beside the leaf buffer of its
+# nearest register, fed from the same net.
+set db [ord::get_db]
+set macro_buffers {}
+foreach entry $macro_clocks {
+  lassign $entry inst location siblings
+  lassign $location x y
+  set nearest ""
+  set best inf
+  foreach sibling $siblings {
+    lassign $sibling register pin_name
+    set iterm [$register findITerm $pin_name]
+    lassign [pin_location $iterm] rx ry
+    set distance [expr {abs($rx - $x) + abs($ry - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $iterm
+    }
+  }
+  set leaf_driver ""
+  foreach iterm [[$nearest getNet] getITerms] {
+    if {[$iterm isOutputSignal]} { set leaf_driver [$iterm getInst] }
+  }
+  if {$leaf_driver eq ""} { error "the leaf net of [[$nearest getInst] getName] has no driver" }
+  set feed ""
+  foreach iterm [$leaf_driver getITerms] {
+    if {[$iterm isInputSignal]} { set feed [$iterm getNet] }
+  }
+  set index [llength $macro_buffers]
+  set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] clock_macro_buffer_$index]
+  set net [odb::dbNet_create $block clock_macro_net_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  [$inst findITerm clk] connect $net
+  $buffer setLocation {*}[[$nearest getInst] getLocation]
+  $buffer setPlacementStatus PLACED
+  lappend macro_buffers [list $buffer $inst]
+  puts [format "%-40s fed from %-32s beside %s" [$inst getName] [$feed getName] [$leaf_driver getName]]
+}
+detailed_placement
+
+read_constraints_behind_tree
+estimate_parasitics -placement
+set report $build_dir/reports/3_cts
+report_clock_latency -scenes slow -digits 1 > $report.tree_built.rpt
+report_clock_skew -scenes slow -digits 1 >> $report.tree_built.rpt
+report_worst_slack -max -digits 1 >> $report.tree_built.rpt
+report_worst_slack -min -digits 1 >> $report.tree_built.rpt
+
+# Macro buffer sizes
+# Each buffer takes the size that brings its macro nearest the mean
+# arrival of the registers at the slow corner.
+set register_mean [mean_clock_arrival clk slow]
+proc macro_arrival {inst} {
+  set pin [get_pins -of_objects [get_cells [$inst getName]] -filter "name == clk"]
+  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} { error "no clock arrival at [$inst getName]" }
+  return [expr {($early + $late) / 2}]
+}
+foreach entry $macro_buffers {
+  lassign $entry buffer inst
+  set best_size ""
+  set best_gap inf
+  foreach size {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} {
+    $buffer swapMaster [$db findMaster $size]
+    estimate_parasitics -placement
+    set gap [expr {abs([macro_arrival $inst] - $register_mean)}]
+    if {$gap < $best_gap} {
+      set best_gap $gap
+      set best_size $size
+    }
+  }
+  $buffer swapMaster [$db findMaster $best_size]
+  puts [format "%-40s %-20s %.1f ps from the register mean of %.1f ps" [$inst getName] $best_size $best_gap $register_mean]
+}
+set_dont_touch [get_cells clock_macro_buffer_*]
+detailed_placement
+estimate_parasitics -placement
+report_clock_latency -scenes slow -digits 1 >> $report.tree_built.rpt
+
+# Repair: setup at the slow corner, hold at the fast one
+# The fakeram inputs need about 50 ps of hold, which their own checks
+# carry; the margin covers the step from estimates to extraction.
+set hold_margin 10
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# Reports
+estimate_parasitics -placement
+report_clock_latency -scenes slow -digits 1 > $report.clock.rpt
+report_clock_latency -scenes fast -digits 1 >> $report.clock.rpt
+report_clock_skew -scenes slow -digits 1 >> $report.clock.rpt
+report_clock_skew -scenes fast -hold -digits 1 >> $report.clock.rpt
+report_worst_slack -max -digits 1 > $report.slack.rpt
+report_tns -max -digits 1 >> $report.slack.rpt
+report_worst_slack -min -digits 1 >> $report.slack.rpt
+report_tns -min -digits 1 >> $report.slack.rpt
+report_checks -path_delay max -scenes slow -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $report.setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -fields {slew capacitance fanout} -digits 1 > $report.hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report.drv.rpt
+report_design_area > $report.area.rpt
+
+write_db $build_dir/3_cts.odb
+write_def $build_dir/3_cts.def

@@ -1,0 +1,17 @@
+# Picture of the routed layout
+source flow/settings.tcl
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+read_def $build_dir/6_final.def
+
+# The supply mesh would cover the cells, so it is left out of this
+# session's copy; nothing is written back.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net isSpecial]} {
+    foreach swire [$net getSWires] { odb::dbSWire_destroy $swire }
+    foreach term [$net getBTerms] {
+      foreach pin [$term getBPins] { odb::dbBPin_destroy $pin }
+    }
+  }
+}
+save_image -width 1600 $build_dir/final.png
