@@ -185,5 +185,6 @@ rst_n resets the whole block, and must be low for at least 16 cycles with the cl
 internal reset follows rst_n three edges later. In reset, tx_in_tready, tx_out_valid and status_valid
 are low, loopback samples are ignored, all registers return to their reset values, a capture, block or
 readback in progress is abandoned without a last word, and queued readback requests are lost. The
-memories keep their contents, but both capture sets are stale after reset. tx_in_tready rises at the
-fourth edge after rst_n rises, and a beat at that edge is accepted.
+memories keep their contents, but both capture sets are stale after reset. Counting the rising edges
+that sample rst_n high, tx_in_tready goes high just after the third, so the first beat can be accepted
+at the fourth.
