@@ -646,23 +646,27 @@ module est_seq #(
   end
 
   // capture reads: tap history at the start of a block, then the next sample near the end of each
-  // interval; the data arrives two cycles after the address and shifts the taps in that cycle
+  // interval. The capture unit registers the address before its macro and the data after it, so
+  // the data arrives three cycles after the address and shifts the taps in that cycle.
   wire history_read = in_init && (cycle >= 1) && (cycle <= M - 1);
-  wire first_read = in_init && (cycle == INIT_LENGTH - 3);
-  wire next_read = in_update && (cycle == INTERVAL - 3) && !last_update;
+  wire first_read = in_init && (cycle == INIT_LENGTH - 4);
+  wire next_read = in_update && (cycle == INTERVAL - 4) && !last_update;
 
   reg capture_wait_1;
   reg capture_wait_2;
+  reg capture_wait_3;
 
   always @(posedge clk) begin
     if (flush) begin
       cap_rd_en <= 1'b0;
       capture_wait_1 <= 1'b0;
       capture_wait_2 <= 1'b0;
+      capture_wait_3 <= 1'b0;
     end else begin
       cap_rd_en <= history_read || first_read || next_read;
       capture_wait_1 <= cap_rd_en;
       capture_wait_2 <= capture_wait_1;
+      capture_wait_3 <= capture_wait_2;
     end
   end
 
@@ -676,7 +680,7 @@ module est_seq #(
     end
   end
 
-  assign tap_shift = capture_wait_2;
+  assign tap_shift = capture_wait_3;
 
   // shadow load and swap
   always @(posedge clk) begin

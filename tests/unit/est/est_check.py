@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Estimator unit test: makes the capture files of each case, runs the testbench and compares every
-update (g, d, y, p, err, k, w, P and the overflow pulses) and the shadow increments with the
-reference model."""
+update (g, d, y, p, err, k, w, P and the overflow pulses), the shadow increments and the shadow bank
+and active bank after the block with the reference model."""
 
 import argparse
 import os
@@ -16,6 +16,7 @@ sys.path.insert(0, os.path.join(HERE, '..', '..', '..', 'model'))
 import txdpd_model as model  # noqa: E402
 import signals  # noqa: E402
 
+CASES_DIR = os.path.join(HERE, '..', '..', 'cases')
 M = 3
 
 
@@ -59,8 +60,60 @@ def extreme_samples(rng):
     return values
 
 
+def random_shadow(rng, magnitude):
+    return [(rng.randint(-magnitude, magnitude), rng.randint(-magnitude, magnitude)) for _ in range(N)]
+
+
+def limit_shadow(rng):
+    """Rails at and near both 16-bit limits, so that sat16(shadow + increment) clips."""
+    values = [32767, -32768, 32700, -32700, 32000, -32000]
+    return [(rng.choice(values), rng.choice(values)) for _ in range(N)]
+
+
+def top_level_case(generator, folder):
+    """The block of a top-level case, with the arguments the model's Txdpd gave estimate_block."""
+    import gen_cases  # noqa: E402
+    calls = []
+    original = model.estimate_block
+
+    def recorder(X, Q, F, taps, L, s, delta, glb_re, glb_im, shadow, trace=False):
+        calls.append((list(X), list(Q), list(F), taps, L, s, delta, glb_re, glb_im, list(shadow)))
+        return original(X, Q, F, taps, L, s, delta, glb_re, glb_im, shadow, trace)
+
+    # the case is built at the M of this run, which is the design's M for the committed cases
+    design_txdpd = gen_cases.Txdpd
+    model.estimate_block = recorder
+    gen_cases.Txdpd = lambda: design_txdpd(M)
+    try:
+        bench = generator()
+    finally:
+        model.estimate_block = original
+        gen_cases.Txdpd = design_txdpd
+    if len(calls) != 1 or calls[0][3] != M:
+        raise SystemExit('top-level case: %d blocks, needs one at M = %d' % (len(calls), M))
+    # at the design's M the rebuilt case must be the committed one
+    if M == model.DESIGN_M:
+        with open(os.path.join(CASES_DIR, folder, 'status.hex')) as handle:
+            committed = [line.strip().upper() for line in handle if line.strip()]
+        rebuilt = ['%X%08X' % (last, word) for last, word in bench.model.status]
+        if rebuilt != committed:
+            raise SystemExit('top-level case %s: the model no longer gives its status.hex' % folder)
+    X, Q, F, _, L, s, delta, glb_re, glb_im, shadow = calls[0]
+    config = dict(L=L, s=s, delta=delta, glb=(glb_re, glb_im), set=bench.model.last_set,
+                  shadow=shadow)
+    return config, X, Q, F
+
+
+# L of the sweep cases step0 .. step7
+SWEEP_L = [8, 9, 10, 11, 12, 10, 9, 8]
+
+
 def make_case(name):
     """Returns the configuration and the capture set of a named case."""
+    if name in ('top_estimate', 'top_estimate_overflow'):
+        import gen_cases  # noqa: E402
+        folder = name[4:]
+        return top_level_case(getattr(gen_cases, 'case_' + folder), folder)
     if name in ('nominal', 'abort', 'late_capture'):
         rng = random.Random(11)
         channel = signals.Channel()
@@ -89,6 +142,21 @@ def make_case(name):
         F = [(rng.randint(-32768, 32767), rng.randint(-32768, 32767)) for _ in range(256)]
         config = dict(L=8, s=0, delta=0x7FFF, glb=(-32768, -32768), set=0)
         return config, X, Q, F
+    elif name in ['step%d' % s for s in range(8)]:
+        # L and STEP swept, loop gains of other angles and sizes, a shadow bank far from identity
+        s = int(name[4:])
+        L = SWEEP_L[s]
+        rng = random.Random(20 + s)
+        channel = signals.Channel(gain=1.0 + 0.02 * s, phase_deg=-4.0 + s, loop_gain=0.6 + 0.15 * s,
+                                  loop_deg=-170.0 + 45.0 * s)
+        x = signals.band_limited(rng, 256, -16.0 + 2.0 * s)
+        config = dict(L=L, s=s, delta=[0x0400, 0x1000, 0x2000, 0x0C00][s % 4], glb=channel.glb,
+                      set=s % 2, shadow=random_shadow(rng, 24000))
+    elif name == 'shadow_limits':
+        rng = random.Random(30)
+        channel = signals.Channel(loop_deg=-60.0, loop_gain=0.7)
+        x = signals.band_limited(rng, 256, -8.0)
+        config = dict(L=10, s=0, delta=0x1000, glb=channel.glb, set=1, shadow=limit_shadow(rng))
     else:
         raise SystemExit('unknown case ' + name)
     X, Q, F = capture_set(x, channel)
@@ -109,6 +177,12 @@ def write_inputs(folder, config, X, Q, F):
         for value in (config['L'], config['s'], config['delta'], glb_re & 0xFFFF, glb_im & 0xFFFF,
                       config['set']):
             handle.write('%08x\n' % value)
+    with open(os.path.join(folder, 'shadow.hex'), 'w') as handle:
+        handle.write(''.join('%08x\n' % to_word(re, im) for re, im in start_shadow(config)))
+
+
+def start_shadow(config):
+    return config.get('shadow') or model.identity_shadow(M)
 
 
 def read_trace(path):
@@ -137,6 +211,23 @@ def read_trace(path):
     return updates
 
 
+def read_bank(path):
+    bank = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0] not in ('shadow', 'entry', 'dc'):
+                raise SystemExit('unparsed bank line: ' + line.strip())
+            values = tuple(int(v) for v in fields[1:])
+            if fields[0] == 'dc':
+                bank[('dc', 0)] = values
+            else:
+                bank[(fields[0], values[0])] = values[1:]
+    return bank
+
+
 def read_summary(path):
     summary = {}
     with open(path) as handle:
@@ -148,7 +239,7 @@ def read_summary(path):
 
 def compare(folder, config, X, Q, F, report):
     glb_re, glb_im = config['glb']
-    shadow = model.identity_shadow(M)
+    shadow = start_shadow(config)
     expected = model.estimate_block(X, Q, F, M, config['L'], config['s'], config['delta'],
                                     glb_re, glb_im, shadow, trace=True)
     failures = 0
@@ -201,6 +292,27 @@ def compare(folder, config, X, Q, F, report):
         report('    model %s' % want_words)
     failures += bad
 
+    # shadow bank, active entries and DC term after the swap
+    got_bank = read_bank(os.path.join(folder, 'rtl_shadow.txt'))
+    taps, dc = model.active_entries(expected['shadow'], M)
+    want_bank = {('shadow', i): value for i, value in enumerate(expected['shadow'])}
+    for m in range(M):
+        for basis in range(2):
+            want_bank[('entry', 2 * m + basis)] = taps[m][basis]
+    want_bank[('dc', 0)] = dc
+    clipped = sum(1 for (sr, si), (ir, ii) in zip(shadow, expected['increments'])
+                  if model.sat(sr + ir, 16) != sr + ir or model.sat(si + ii, 16) != si + ii)
+    bad = 0
+    for key, value in want_bank.items():
+        if got_bank.get(key) != value:
+            if bad < 6:
+                report('  %s %d: rtl %s, model %s' % (key[0], key[1], got_bank.get(key), value))
+            bad += 1
+    bad += len(set(got_bank) - set(want_bank))
+    report('  bank     %6d compared, %d mismatches (%d rails clipped by sat16)' %
+           (len(want_bank), bad, clipped))
+    failures += bad
+
     summary = read_summary(os.path.join(folder, 'rtl_summary.txt'))
     expectations = [('updates', UPDATES), ('update_words', N), ('swaps', 1),
                     ('upd_interval', INTERVAL), ('idle_gated_edges', 0),
@@ -227,52 +339,84 @@ def compare(folder, config, X, Q, F, report):
     return failures
 
 
+CASES = (['nominal', 'overflow', 'extreme', 'small_delta', 'saturation', 'abort', 'late_capture',
+          'top_estimate', 'top_estimate_overflow', 'shadow_limits']
+         + ['step%d' % s for s in range(8)])
+
+
+def run_case(label, command, name, folder, config, X, Q, F):
+    """Runs one case on one simulator set-up and returns its failure count."""
+    write_inputs(folder, config, X, Q, F)
+    for stale in ('rtl_trace.txt', 'rtl_updates.txt', 'rtl_summary.txt', 'rtl_shadow.txt'):
+        if os.path.exists(os.path.join(folder, stale)):
+            os.remove(os.path.join(folder, stale))
+    command = command + ['+case=' + folder]
+    if name == 'abort':
+        command.append('+abort_after=700')
+    # late_capture reads the capture port one cycle late, so the comparison must fail
+    expect_failure = (name == 'late_capture')
+    if expect_failure:
+        command.append('+capture_delay=1')
+    run = subprocess.run(command, capture_output=True, text=True)
+    print('case %s (M=%d, %s): L=%d s=%d delta=0x%04x glb=%s set=%s shadow=%s' %
+          (name, M, label, config['L'], config['s'], config['delta'], config['glb'],
+           'AB'[config['set']], 'identity' if start_shadow(config) == model.identity_shadow(M)
+           else 'other'))
+    if run.returncode != 0 or 'ERROR' in run.stdout:
+        print(run.stdout[-2000:], run.stderr[-2000:])
+        return 1
+    try:
+        case_failures = compare(folder, config, X, Q, F, print)
+    except (OSError, ValueError, KeyError) as problem:
+        print('  cannot compare: %s' % problem)
+        case_failures = 1
+    if expect_failure:
+        print('  %s' % ('PASS (mismatches found, as they must be)' if case_failures
+                        else 'FAIL (a late capture port went unnoticed)'))
+        return int(case_failures == 0)
+    print('  %s' % ('PASS' if case_failures == 0 else 'FAIL (%d)' % case_failures))
+    return case_failures
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument('--sim', required=True, help='testbench executable')
+    parser.add_argument('--sim', required=True, help='testbench executable, zero initial state')
+    parser.add_argument('--random-sim', help='testbench executable built with random initial state')
+    parser.add_argument('--seeds', type=int, nargs='*', default=[1, 2],
+                        help='seeds of the random initial state')
+    parser.add_argument('--four-state-sim', help='four-state testbench, run with vvp')
+    parser.add_argument('--four-state-cases', nargs='*',
+                        default=['top_estimate', 'step3', 'shadow_limits'],
+                        help='cases of the four-state run')
     parser.add_argument('--build', required=True, help='folder for the case files')
     parser.add_argument('--m', type=int, default=3, choices=(2, 3, 4), help='taps M of the build')
-    parser.add_argument('cases', nargs='*',
-                        default=['nominal', 'overflow', 'extreme', 'small_delta', 'saturation', 'abort',
-                                 'late_capture'])
+    parser.add_argument('cases', nargs='*', default=CASES)
     arguments = parser.parse_args()
     set_size(arguments.m)
 
-    failures = 0
+    setups = [('zero state', [arguments.sim], arguments.cases)]
+    if arguments.random_sim:
+        for seed in arguments.seeds:
+            setups.append(('random state, seed %d' % seed,
+                           [arguments.random_sim, '+verilator+rand+reset+2', '+verilator+seed+%d' % seed],
+                           arguments.cases))
+    if arguments.four_state_sim:
+        cases = [name for name in arguments.four_state_cases if name in arguments.cases]
+        setups.append(('four states', ['vvp', '-n', arguments.four_state_sim], cases))
+
+    passed = failed = 0
     for name in arguments.cases:
-        folder = os.path.join(arguments.build, name)
         config, X, Q, F = make_case(name)
-        write_inputs(folder, config, X, Q, F)
-        for stale in ('rtl_trace.txt', 'rtl_updates.txt', 'rtl_summary.txt'):
-            if os.path.exists(os.path.join(folder, stale)):
-                os.remove(os.path.join(folder, stale))
-        command = [arguments.sim, '+case=' + folder]
-        if name == 'abort':
-            command.append('+abort_after=700')
-        # late_capture reads the capture port one cycle late, so the comparison must fail
-        expect_failure = (name == 'late_capture')
-        if expect_failure:
-            command.append('+capture_delay=1')
-        run = subprocess.run(command, capture_output=True, text=True)
-        print('case %s (M=%d): L=%d s=%d delta=0x%04x glb=%s set=%s' %
-              (name, M, config['L'], config['s'], config['delta'], config['glb'], 'AB'[config['set']]))
-        if run.returncode != 0 or 'ERROR' in run.stdout:
-            print(run.stdout[-2000:], run.stderr[-2000:])
-            failures += 1
-            continue
-        try:
-            case_failures = compare(folder, config, X, Q, F, print)
-        except (OSError, ValueError, KeyError) as problem:
-            print('  cannot compare: %s' % problem)
-            case_failures = 1
-        if expect_failure:
-            print('  %s' % ('PASS (mismatches found, as they must be)' if case_failures
-                            else 'FAIL (a late capture port went unnoticed)'))
-            failures += case_failures == 0
-        else:
-            print('  %s' % ('PASS' if case_failures == 0 else 'FAIL (%d)' % case_failures))
-            failures += case_failures
-    sys.exit(1 if failures else 0)
+        for number, (label, command, cases) in enumerate(setups):
+            if name not in cases:
+                continue
+            folder = os.path.join(arguments.build, 'setup%d' % number, name)
+            if run_case(label, command, name, folder, config, X, Q, F):
+                failed += 1
+            else:
+                passed += 1
+    print('%d passed, %d failed' % (passed, failed))
+    sys.exit(1 if failed else 0)
 
 
 if __name__ == '__main__':

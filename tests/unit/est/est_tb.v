@@ -1,4 +1,4 @@
-// Unit testbench of the estimator: one block from capture files, with a trace of every update
+// Unit testbench of the estimator on the capture unit and the coefficient register: one block, traced update by update
 `timescale 1ns / 1ps
 
 module est_tb #(
@@ -73,33 +73,104 @@ module est_tb #(
   reg [31:0] set_q [0:511];
   reg [31:0] set_f [0:511];
 
-  // capture read port: the macro takes the address at the next edge, its output is registered
-  // once more; outside the valid cycle the port shows a marker pattern. +capture_delay=1 adds a
-  // cycle, a bad port that the comparison must catch.
-  integer    capture_delay = 0;
-  reg        macro_valid = 1'b0;
-  reg [31:0] macro_x;
-  reg [31:0] macro_q;
-  reg [31:0] macro_f;
-  reg [95:0] port_data;
-  reg [95:0] late_data;
+  // Capture read port: the capture unit itself, its macros loaded from the files. Random readback
+  // requests of the readback engine's side move the macro outputs between the estimator's reads.
+  // +capture_delay=1 adds a register after the port, a bad port that the comparison must catch.
+  integer     capture_delay = 0;
+  integer     noise_percent = 50;
+  reg         readback_request = 1'b0;
+  reg         readback_set = 1'b0;
+  reg  [1:0]  readback_memory = 2'd0;
+  reg  [7:0]  readback_address = 8'd0;
+  wire        readback_grant;
+  wire [31:0] readback_data;
+  wire        capture_busy;
+  wire        capture_done;
+  wire        capture_set;
+  wire [31:0] port_x;
+  wire [31:0] port_q;
+  wire [31:0] port_f;
+  reg  [95:0] late_data;
+
+  capture u_capture (
+    .clk              (clk),
+    .reset            (reset),
+    .scan_en          (1'b0),
+    .lb_in_data       (32'd0),
+    .lb_in_valid      (1'b0),
+    .sample_valid     (1'b0),
+    .sample_data      (32'd0),
+    .q12_re           (12'd0),
+    .q12_im           (12'd0),
+    .start            (1'b0),
+    .start_set        (1'b0),
+    .abort            (1'b0),
+    .lb_delay         (10'd0),
+    .busy             (capture_busy),
+    .done             (capture_done),
+    .capture_set      (capture_set),
+    .est_read_enable  (cap_rd_en),
+    .est_read_set     (cap_rd_set),
+    .est_read_address (cap_rd_addr),
+    .est_x            (port_x),
+    .est_q            (port_q),
+    .est_f            (port_f),
+    .readback_request (readback_request),
+    .readback_set     (readback_set),
+    .readback_memory  (readback_memory),
+    .readback_address (readback_address),
+    .readback_grant   (readback_grant),
+    .readback_data    (readback_data)
+  );
 
   always @(posedge clk) begin
-    macro_valid <= cap_rd_en;
-    if (cap_rd_en) begin
-      macro_x <= set_x[{cap_rd_set, cap_rd_addr}];
-      macro_q <= set_q[{cap_rd_set, cap_rd_addr}];
-      macro_f <= set_f[{cap_rd_set, cap_rd_addr}];
-    end
-    if (macro_valid) begin
-      port_data <= {macro_f, macro_q, macro_x};
-    end else begin
-      port_data <= {32'h7ffe7ffe, 32'h80017ffe, 32'h7ffe8001};
-    end
-    late_data <= port_data;
+    late_data <= {port_f, port_q, port_x};
   end
 
-  assign {cap_rd_f, cap_rd_q, cap_rd_x} = (capture_delay != 0) ? late_data : port_data;
+  assign {cap_rd_f, cap_rd_q, cap_rd_x} = (capture_delay != 0) ? late_data : {port_f, port_q, port_x};
+
+  integer noise_seed = 7;
+
+  always @(negedge clk) begin
+    readback_request <= ($unsigned($random(noise_seed)) % 100) < noise_percent;
+    readback_set <= $random(noise_seed);
+    readback_memory <= $unsigned($random(noise_seed)) % 3;
+    readback_address <= $random(noise_seed);
+  end
+
+  // coefficient register, loaded with the case's starting shadow bank before the block
+  reg         firmware_write = 1'b0;
+  reg  [4:0]  firmware_index = 5'd0;
+  reg         firmware_imaginary = 1'b0;
+  reg  [15:0] firmware_data = 16'd0;
+  reg  [4:0]  read_index = 5'd0;
+  wire [15:0] read_re;
+  wire [15:0] read_im;
+  wire [M*96-1:0] entries;
+  wire [15:0] dc_re;
+  wire [15:0] dc_im;
+
+  coef #(.M(M)) u_coef (
+    .clk                (clk),
+    .reset              (reset),
+    .scan_en            (1'b0),
+    .firmware_write     (firmware_write),
+    .firmware_index     (firmware_index),
+    .firmware_imaginary (firmware_imaginary),
+    .firmware_data      (firmware_data),
+    .firmware_swap      (1'b0),
+    .update_valid       (upd_valid),
+    .update_index       (upd_index),
+    .update_re          (upd_re),
+    .update_im          (upd_im),
+    .update_swap        (swap_req),
+    .read_index         (read_index),
+    .read_re            (read_re),
+    .read_im            (read_im),
+    .entries            (entries),
+    .dc_re              (dc_re),
+    .dc_im              (dc_im)
+  );
 
   // covariance entry t of copy A (0) or B (1), read from the macro models
   function [55:0] cov_entry;
@@ -126,11 +197,12 @@ module est_tb #(
   integer update_file;
   integer summary_file;
   integer update_count = 0;
+  integer overflow_pulses = 0;
   reg     trace_pending = 1'b0;
   reg     trace_copy;
 
   always @(posedge clk) begin
-    trace_pending <= (dut.u_est_seq.state == 2'd2) && (dut.u_est_seq.tick == dut.u_est_seq.LAST_WRITE);
+    trace_pending <= !reset && (dut.u_est_seq.state == 2'd2) && (dut.u_est_seq.tick == dut.u_est_seq.LAST_WRITE);
     trace_copy <= ~dut.u_est_seq.parity;
   end
 
@@ -167,9 +239,9 @@ module est_tb #(
     end
   end
 
-  // protocol checks and counters
+  // protocol checks and counters; outputs count only out of reset, since a random start state
+  // shows on them until the first edge of reset
   integer cycle_count = 0;
-  integer overflow_pulses = 0;
   integer update_words = 0;
   integer swap_count = 0;
   integer last_update_cycle = -10;
@@ -180,10 +252,10 @@ module est_tb #(
 
   always @(posedge clk) begin
     cycle_count <= cycle_count + 1;
-    if (cov_overflow) begin
+    if (cov_overflow && !reset) begin
       overflow_pulses <= overflow_pulses + 1;
     end
-    if (upd_valid) begin
+    if (upd_valid && !reset) begin
       $fwrite(update_file, "%0d %0d %0d\n", upd_index, $signed(upd_re), $signed(upd_im));
       update_words <= update_words + 1;
       last_update_cycle <= cycle_count;
@@ -192,7 +264,7 @@ module est_tb #(
         errors <= errors + 1;
       end
     end
-    if (swap_req) begin
+    if (swap_req && !reset) begin
       swap_count <= swap_count + 1;
       if (last_update_cycle != cycle_count - 1 || !owns_shadow || !busy) begin
         $display("ERROR: swap_req at cycle %0d, last upd_valid at %0d", cycle_count, last_update_cycle);
@@ -215,7 +287,11 @@ module est_tb #(
   reg [1023:0] file_name;
   integer      abort_after;
   reg [31:0]   configuration [0:5];
+  reg [31:0]   start_shadow [0:N-1];
   integer      wait_cycles;
+  integer      word;
+  integer      pair;
+  integer      shadow_file;
 
   initial begin
     if (!$value$plusargs("case=%s", case_folder)) begin
@@ -228,6 +304,9 @@ module est_tb #(
     if (!$value$plusargs("capture_delay=%d", capture_delay)) begin
       capture_delay = 0;
     end
+    if (!$value$plusargs("noise=%d", noise_percent)) begin
+      noise_percent = 50;
+    end
 
     $sformat(file_name, "%0s/x.hex", case_folder);
     $readmemh(file_name, set_x);
@@ -237,14 +316,40 @@ module est_tb #(
     $readmemh(file_name, set_f);
     $sformat(file_name, "%0s/config.hex", case_folder);
     $readmemh(file_name, configuration);
+    $sformat(file_name, "%0s/shadow.hex", case_folder);
+    $readmemh(file_name, start_shadow);
+
     $sformat(file_name, "%0s/rtl_trace.txt", case_folder);
     trace_file = $fopen(file_name, "w");
     $sformat(file_name, "%0s/rtl_updates.txt", case_folder);
     update_file = $fopen(file_name, "w");
 
-    repeat (5) @(negedge clk);
+    repeat (16) @(negedge clk);
+
+    // Capture macros, 3*set + memory (memory 0 = x, 1 = q, 2 = f), loaded in reset: from a random
+    // start state the first edge of reset can write any macro, as the registers in front of the
+    // macros take their reset only at that edge.
+    for (word = 0; word < 256; word = word + 1) begin
+      u_capture.g_macro[0].u_sram.u_macro.memory[word] = set_x[word];
+      u_capture.g_macro[1].u_sram.u_macro.memory[word] = set_q[word];
+      u_capture.g_macro[2].u_sram.u_macro.memory[word] = set_f[word];
+      u_capture.g_macro[3].u_sram.u_macro.memory[word] = set_x[256 + word];
+      u_capture.g_macro[4].u_sram.u_macro.memory[word] = set_q[256 + word];
+      u_capture.g_macro[5].u_sram.u_macro.memory[word] = set_f[256 + word];
+    end
     reset = 1'b0;
     repeat (3) @(negedge clk);
+
+    // starting shadow bank, one rail a cycle
+    for (word = 0; word < 2 * N; word = word + 1) begin
+      firmware_write = 1'b1;
+      firmware_index = word / 2;
+      firmware_imaginary = word % 2;
+      firmware_data = firmware_imaginary ? start_shadow[word / 2][31:16] : start_shadow[word / 2][15:0];
+      @(negedge clk);
+    end
+    firmware_write = 1'b0;
+    repeat (8) @(negedge clk);
 
     // inputs change on the falling edge; an aborted block first, when asked for; its configuration differs from the real one
     if (abort_after > 0) begin
@@ -290,6 +395,22 @@ module est_tb #(
       wait_cycles = wait_cycles + 1;
     end
     repeat (50) @(negedge clk);
+
+    // shadow bank, active matrix entries and DC term after the block's swap
+    $sformat(file_name, "%0s/rtl_shadow.txt", case_folder);
+    shadow_file = $fopen(file_name, "w");
+    for (word = 0; word < N; word = word + 1) begin
+      read_index = word;
+      #0.1;
+      $fwrite(shadow_file, "shadow %0d %0d %0d\n", word, $signed(read_re), $signed(read_im));
+    end
+    for (pair = 0; pair < 2 * M; pair = pair + 1) begin
+      $fwrite(shadow_file, "entry %0d %0d %0d %0d %0d\n", pair,
+              $signed(entries[48*pair +: 12]), $signed(entries[48*pair + 12 +: 12]),
+              $signed(entries[48*pair + 24 +: 12]), $signed(entries[48*pair + 36 +: 12]));
+    end
+    $fwrite(shadow_file, "dc %0d %0d\n", $signed(dc_re), $signed(dc_im));
+    $fclose(shadow_file);
 
     $sformat(file_name, "%0s/rtl_summary.txt", case_folder);
     summary_file = $fopen(file_name, "w");
