@@ -129,12 +129,23 @@ module est_vec #(
   wire w_write_1 = result_valid_1 && (result_mode_1 == POST_WEIGHT);
   wire error_write = result_valid_1 && (result_mode_1 == POST_ROUND);
 
-  wire [48*N-1:0] file_re_all;
-  wire [48*N-1:0] file_im_all;
-  wire [18*N-1:0] gain_re_all;
-  wire [18*N-1:0] gain_im_all;
-  wire [28*N-1:0] weight_re_all;
-  wire [28*N-1:0] weight_im_all;
+  // The files are read with 5-bit indices, so they are padded to 32 entries that read as zero and no
+  // read can fall past their end.
+  localparam ENTRIES = 32;
+
+  wire [48*ENTRIES-1:0] file_re_all;
+  wire [48*ENTRIES-1:0] file_im_all;
+  wire [18*ENTRIES-1:0] gain_re_all;
+  wire [18*ENTRIES-1:0] gain_im_all;
+  wire [28*ENTRIES-1:0] weight_re_all;
+  wire [28*ENTRIES-1:0] weight_im_all;
+
+  assign file_re_all[48*ENTRIES-1:48*N] = {48*(ENTRIES-N){1'b0}};
+  assign file_im_all[48*ENTRIES-1:48*N] = {48*(ENTRIES-N){1'b0}};
+  assign gain_re_all[18*ENTRIES-1:18*N] = {18*(ENTRIES-N){1'b0}};
+  assign gain_im_all[18*ENTRIES-1:18*N] = {18*(ENTRIES-N){1'b0}};
+  assign weight_re_all[28*ENTRIES-1:28*N] = {28*(ENTRIES-N){1'b0}};
+  assign weight_im_all[28*ENTRIES-1:28*N] = {28*(ENTRIES-N){1'b0}};
 
   genvar entry;
   generate
@@ -225,8 +236,12 @@ module est_vec #(
     end
   endfunction
 
-  wire [32*M-1:0] tap_x_all;
-  wire [32*M-1:0] tap_q_all;
+  // padded to the eight taps that a 3-bit tap number can name
+  wire [32*8-1:0] tap_x_all;
+  wire [32*8-1:0] tap_q_all;
+
+  assign tap_x_all[32*8-1:32*M] = {32*(8-M){1'b0}};
+  assign tap_q_all[32*8-1:32*M] = {32*(8-M){1'b0}};
 
   genvar position;
   generate
