@@ -63,3 +63,47 @@ clean:
 
 include tools/tools.mk
 -include flow/pnr.mk
+
+# Landing checks, as continuous integration runs them
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+# Scan shift and unknown-state checks
+# Both read the netlist that 'make final' left and never rebuild it: each fails on a missing input.
+SCAN_DIR := $(BUILD)/scan
+XCHECK_DIR := $(BUILD)/xcheck
+CHECK_NETLIST ?= $(BUILD)/pnr/6_final.v
+CHECK_CHAINS ?= $(BUILD)/pnr/scan_chains.txt
+
+.PHONY: scan-sim scan-sim-bad scan-sim-bad-bypass scan-sim-bad-enable xcheck xcheck-rtl xcheck-netlist xcheck-bad
+
+scan-sim:
+	bash tests/scan/run.sh $(CHECK_NETLIST) $(CHECK_CHAINS) $(SCAN_DIR)
+
+xcheck: xcheck-rtl xcheck-netlist
+
+xcheck-rtl:
+	bash tools/xcheck.sh rtl rtl $(XCHECK_DIR)
+
+xcheck-netlist:
+	bash tools/xcheck.sh netlist $(CHECK_NETLIST) $(XCHECK_DIR)
+
+# A bad case passes only if its check exits non-zero with the given line: $(1) command, $(2) log, $(3) line
+define must_fail
+	$(1) > $(2) 2>&1; status=$$?; grep -E '^(PASS|FAIL|XCHECK unknown)' $(2) | head -n 20; \
+	    if [ $$status -ne 0 ] && grep -q '$(3)' $(2); then echo "bad case failed as it must"; \
+	    else echo "bad case was not caught"; exit 1; fi
+endef
+
+scan-sim-bad: scan-sim-bad-bypass scan-sim-bad-enable
+
+scan-sim-bad-bypass scan-sim-bad-enable: scan-sim-bad-%:
+	sh tests/cases/scan_bad/make_case.sh $(CHECK_NETLIST) $(CHECK_CHAINS) $(SCAN_DIR)/bad_$* $*
+	$(call must_fail,bash tests/scan/run.sh $(SCAN_DIR)/bad_$*/6_final.v $(CHECK_CHAINS) $(SCAN_DIR)/bad_$*/run,$(SCAN_DIR)/bad_$*/check.txt,^FAIL chain  $(if $(filter bypass,$*),5,9):)
+
+xcheck-bad:
+	sh tests/cases/xcheck_bad/make_case.sh $(XCHECK_DIR)/bad/rtl
+	$(call must_fail,bash tools/xcheck.sh rtl $(XCHECK_DIR)/bad/rtl $(XCHECK_DIR)/bad,$(XCHECK_DIR)/bad/check.txt,^XCHECK unknown status_valid)
+
+CLEAN_DIRS += $(SCAN_DIR) $(XCHECK_DIR)

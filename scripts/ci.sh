@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# Landing checks: specification lock, RTL bench, flow through global placement, equivalence, early sign-off
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# step NAME COMMAND...
+step() {
+  local name=$1
+  shift
+  echo "=== $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+# sign-off verdict: OPEN and PARTIAL are accepted, since open items stand in signoff/pending
+verdict() {
+  local log=$1
+  shift
+  "$@" > "$log" 2>&1
+  local status=$?
+  tail -n 25 "$log"
+  [ $status -eq 0 ] && grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
+}
+
+mkdir -p build/ci
+
+step model python3 model/test_model.py
+step signoff-function verdict build/ci/function.log signoff run signoff/txdpd.toml --only "${SIGNOFF_ONLY:-lock,design,bench,mutants,coverage}"
+step synthesis make synth
+step place-global make ci-place
+step floorplan-bad-case make check-floorplan-bad
+step equivalence make equiv-place PLACED_NETLIST=build/pnr/2_2_scan.v
+step signoff-early verdict build/ci/early.log signoff run signoff/txdpd.toml --early build/pnr/2_2_scan.def
+
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
