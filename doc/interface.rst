@@ -29,7 +29,7 @@ status_valid           out   1      status_data holds a word
 status_last            out   1      last word of a readback packet
 scan_en                in    1      scan shift enable, 0 in functional mode
 scan_in                in    16     scan chain inputs
-scan_out               out   16     scan chain outputs
+scan_out               out   16     scan chain outputs; defined in shift mode only
 =====================  ====  =====  ==================================================================
 
 TX in
@@ -177,6 +177,15 @@ LAMBDA_SHIFT, STEP, DELTA, GLB written during  used from the next block on
 a block
 LB_DELAY written during a capture              used from the next capture on
 =============================================  =========================================================
+
+Scan
+----
+
+With scan_en high and clk at 100 MHz, every register but the reset synchronizer's first stage shifts
+from scan_in[i] to scan_out[i] in 16 chains of 428 or 429 flops. The flops of the kit's scan cells
+have an inverting output, so a chain passes its data true or inverted according to the number of
+inversions along it, which the chain list of the layout gives. With scan_en low, scan_out shows the
+last register of each chain, which may be unknown after reset until that register is written.
 
 Reset
 -----
