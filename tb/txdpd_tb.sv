@@ -186,7 +186,6 @@ module txdpd_tb;
   int     set_ent [SETS][4][2][4];
   int     set_dc_re [SETS];
   int     set_dc_im [SETS];
-  bit     set_tap_used [SETS][4];
   int     set_next = 0;
 
   // forward checker: candidate active sets, monotone
@@ -195,7 +194,6 @@ module txdpd_tb;
   longint cand_deadline [CAND];
   int     cand_n = 0;
   int     checked = 0;
-  int     skipped = 0;
   bit     allow_unknown = 1'b0;
   bit     unk_active = 1'b0;
   longint unk_first = -1;
@@ -288,7 +286,7 @@ module txdpd_tb;
 
   task automatic finish_run();
     if (unk_active) fail($sformatf("output of sample %0d onward matches no known coefficient set", unk_first));
-    $display("INFO %0d samples checked bit-exactly, %0d not judged (tap history unknown after reset)", checked, skipped);
+    $display("INFO %0d samples checked bit-exactly", checked);
     if (errors == 0) $display("BENCH PASS");
     else begin
       $display("INFO %0d errors", errors);
@@ -348,7 +346,6 @@ module txdpd_tb;
     int a;
     int b;
     for (int m = 0; m < 4; m++) begin
-      set_tap_used[id][m] = 1'b0;
       for (int k = 0; k < 2; k++) begin
         a = 4 * m + k;
         b = 4 * m + k + 2;
@@ -361,8 +358,6 @@ module txdpd_tb;
         else begin
           for (int e = 0; e < 4; e++) set_ent[id][m][k][e] = 0;
         end
-        for (int e = 0; e < 4; e++)
-          if (set_ent[id][m][k][e] != 0) set_tap_used[id][m] = 1'b1;
       end
     end
     set_dc_re[id] = set_re[id][4 * M];
@@ -396,8 +391,8 @@ module txdpd_tb;
     return new_set(fw_re, fw_im);
   endfunction
 
-  // Expected output of sample n under set id; known is 0 when a tap in use holds unknown history
-  function automatic logic [31:0] ref_output(int id, longint n, output bit known);
+  // Expected output of sample n under set id; reset clears the taps, so older samples count as zero
+  function automatic logic [31:0] ref_output(int id, longint n);
     longint acc_re;
     longint acc_im;
     longint idx;
@@ -405,15 +400,11 @@ module txdpd_tb;
     int ur;
     int ui;
     int sh;
-    known = 1'b1;
     acc_re = 2 * longint'(set_dc_re[id]);
     acc_im = 2 * longint'(set_dc_im[id]);
     for (int m = 0; m < M; m++) begin
       idx = n - m;
-      if (idx < hist_start) begin
-        if (set_tap_used[id][m]) known = 1'b0;
-        continue;
-      end
+      if (idx < hist_start) continue;
       h = int'(idx % HIST);
       for (int k = 0; k < 2; k++) begin
         ur = k ? q12r[h] : x12r[h];
@@ -457,7 +448,6 @@ module txdpd_tb;
   endfunction
 
   function automatic void check_sample(longint n, logic [31:0] got);
-    bit known;
     bit found;
     int hit;
     logic [31:0] expected;
@@ -479,15 +469,11 @@ module txdpd_tb;
     end
     found = 1'b0;
     hit = 0;
-    expected = ref_output(cand_id[0], n, known);
-    if (!known) begin
-      skipped++;
-      return;
-    end
+    expected = ref_output(cand_id[0], n);
     for (int j = 0; j < cand_n; j++) begin
       if (j > 0 && n < cand_from[j]) break;
-      r = ref_output(cand_id[j], n, known);
-      if (known && r === got) begin
+      r = ref_output(cand_id[j], n);
+      if (r === got) begin
         found = 1'b1;
         hit = j;
         break;
@@ -1422,6 +1408,7 @@ module txdpd_tb;
   task automatic test_forward();
     int value;
     int tag;
+    int tag_a;
     int tags[$];
     longint swap_n;
 
@@ -1500,6 +1487,44 @@ module txdpd_tb;
     read_status(value);
     if (!bit_of(value, ST_CMD_ERR)) fail("capture read of memory 3 did not set CMD_ERR");
     if (words_unexpected != 0) fail("a dropped command produced status words");
+
+    // a sticky event near a STATUS read, at every offset from 8 slots before to 12 after it, shows
+    // in that read or the next one, never in neither, and a third read finds it cleared
+    for (int kind = 0; kind < 2; kind++) begin
+      int position;
+      int first_word;
+      int second_word;
+      int third_word;
+      int late;
+      logic [31:0] event_word;
+      position = kind ? ST_STALE : ST_CMD_ERR;
+      event_word = kind ? cmd_write(REG_CTRL, 4) : 32'h5000_0000;
+      late = 0;
+      for (int offset = -8; offset <= 12; offset++) begin
+        if (offset == 0) continue;
+        read_status(value);
+        if (offset > 0) begin
+          send_cmd(cmd_read(REG_STATUS), tag_a);
+          fill_n(offset - 1);
+          send_cmd(event_word, tag);
+        end
+        else begin
+          send_cmd(event_word, tag);
+          fill_n(-offset - 1);
+          send_cmd(cmd_read(REG_STATUS), tag_a);
+        end
+        wait_req(tag_a);
+        first_word = int'(resp(tag_a)[15:0]);
+        read_status(second_word);
+        read_status(third_word);
+        if (!bit_of(first_word, position) && !bit_of(second_word, position))
+          fail($sformatf("sticky bit %0d lost: event %0d slots after a STATUS read, reads %04h then %04h",
+                         position, offset, first_word, second_word));
+        if (bit_of(third_word, position)) fail($sformatf("sticky bit %0d not cleared by a STATUS read", position));
+        if (!bit_of(first_word, position)) late++;
+      end
+      note($sformatf("forward: sticky bit %0d near a STATUS read, %0d of 20 offsets shown by the next read only", position, late));
+    end
 
     // identity: every rounding tie and the rail limits, with command words between samples
     fill_samples = 1'b1;
@@ -1589,6 +1614,7 @@ module txdpd_tb;
     longint first_a;
     longint first_b;
     longint first_c;
+    longint first_d;
 
     max_edges = 60000;
     first_reset();
@@ -1655,6 +1681,7 @@ module txdpd_tb;
     check_capture(tag, 2, first_c, 0, 256, "set A memory 2 at LB_DELAY 0");
     capture_read(0, 0, 0, 256, tag);
     check_capture(tag, 0, first_c, 0, 256, "set A memory 0 at LB_DELAY 0");
+
     set_lb_delay(7);
 
     // three register reads in consecutive cycles
@@ -1701,6 +1728,32 @@ module txdpd_tb;
     read_status(value);
     if (bit_of(value, ST_RB_OVF)) fail("RB_OVF not cleared by the STATUS read");
     if (words_unexpected != 0) fail("dropped requests were answered");
+
+    // LB_DELAY written during a capture, before its first sample and halfway, is used from the next
+    // capture on; the bench's loop delay stays at 11 through this capture
+    set_lb_delay(11);
+    gappy(30, 20);
+    send_cmd(cmd_write(REG_CTRL, 2), tag_a);
+    write_reg(REG_LB_DELAY, 40);
+    gappy(120, 20);
+    write_reg(REG_LB_DELAY, 25);
+    gappy(300, 20);
+    poll_idle(1 << ST_CAPTURING, sticky, 20000, 8);
+    first_d = first_sample_after(tag_edge[tag_a]);
+    read_status(value);
+    capture_read(bit_of(value, ST_LAST_SET), 2, 0, 256, tag);
+    check_capture(tag, 2, first_d, 0, 256, "memory 2 of a capture with LB_DELAY written during it");
+    repeat (lb_delay + LATENCY + 4) send_idle();
+    lb_delay = 25;
+    expect_reg(REG_LB_DELAY, 25, 16'h03ff);
+    gappy(30, 20);
+    command_at(cmd_write(REG_CTRL, 2), accepted);
+    gappy(400, 20);
+    poll_idle(1 << ST_CAPTURING, sticky, 20000, 8);
+    first_d = first_sample_after(accepted);
+    read_status(value);
+    capture_read(bit_of(value, ST_LAST_SET), 2, 0, 256, tag);
+    check_capture(tag, 2, first_d, 0, 256, "memory 2 of the capture after LB_DELAY was written");
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1818,6 +1871,26 @@ module txdpd_tb;
       fail($sformatf("STATUS %04h: ESTIMATE after reset did not meet a stale set", value));
     samples(3000);
     expect_reg(REG_BLOCKS, 0);
+
+    // reset clears the taps: a set with tap-1 terms swapped in before the first sample must see zeros
+    gen_mode = GEN_FULL;
+    samples(50);
+    fill_samples = 1'b0;
+    do_reset(16);
+    fw_identity();
+    fw_re[4] = 12000;
+    fw_im[4] = -7000;
+    fw_re[5] = 9000;
+    fw_im[5] = 2000;
+    fw_re[6] = -3000;
+    fw_im[6] = 5000;
+    fw_re[7] = -8000;
+    fw_im[7] = 3000;
+    fw_write_all(0);
+    fw_swap();
+    fill_n(20);
+    fill_samples = 1'b1;
+    samples(100);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1953,6 +2026,175 @@ module txdpd_tb;
       samples(40);
     end
     samples(60);
+  endtask
+
+  // Block configuration: LAMBDA_SHIFT, STEP, DELTA, GLB_RE, GLB_IM
+  typedef int config_t [5];
+
+  task automatic write_config(config_t value);
+    // DELTA first, so that a write right after ESTIMATE meets the initial covariance write
+    write_reg(REG_DELTA, value[2]);
+    write_reg(REG_LAMBDA_SHIFT, value[0]);
+    write_reg(REG_GLB_RE, value[3]);
+    write_reg(REG_GLB_IM, value[4]);
+    write_reg(REG_STEP, value[1]);
+  endtask
+
+  task automatic expect_config(config_t value, string name);
+    int got;
+    int address[5];
+    address = '{REG_LAMBDA_SHIFT, REG_STEP, REG_DELTA, REG_GLB_RE, REG_GLB_IM};
+    for (int k = 0; k < 5; k++) begin
+      read_reg(8'(address[k]), got);
+      if (got != (value[k] & 16'hffff))
+        fail($sformatf("%s: register %02h reads %04h, %04h was written", name, address[k], got, value[k] & 16'hffff));
+    end
+  endtask
+
+  // One block on a replayed capture under the known set s0, with the configuration 'start' written
+  // ahead of it. With 'rewrite' set, 'early' is written right after ESTIMATE and 'late' halfway
+  // through. Coefficient reads run through the estimator's load and must each return the value
+  // before or after that coefficient's update. Returns the set read back after the block.
+  task automatic config_block(logic [31:0] capture_list[$], bit write_start, config_t start, bit rewrite,
+                              config_t early, config_t late, string name,
+                              output int result_re[MAX_N], output int result_im[MAX_N]);
+    longint n_first;
+    longint est;
+    int sticky;
+    int value;
+    int ids[$];
+    int tags[$];
+    int tag;
+    int address;
+    int seen_after;
+    bit after[2 * MAX_N];
+    int before_value;
+    int after_value;
+
+    fw_identity();
+    for (int i = 0; i < N; i++) begin
+      fw_re[i] = (i == 0) ? 15000 : 150 * i - 700;
+      fw_im[i] = 90 * i - 400;
+    end
+    for (int i = 0; i < MAX_N; i++) begin
+      s0_re[i] = fw_re[i];
+      s0_im[i] = fw_im[i];
+    end
+    gen_mode = GEN_AMP;
+    gen_amp = 12000;
+    fw_write_all(1);
+    samples(20);
+    fw_swap();
+    samples(60);
+    if (write_start) write_config(start);
+
+    // the same 20 samples ahead of the capture and the same capture each time, so y and the loopback repeat exactly
+    gen_mode = GEN_LIST;
+    gen_list = capture_list;
+    samples(20);
+    manual_capture(0, n_first);
+    gen_mode = GEN_AMP;
+    estimate_now(est);
+    if (rewrite) begin
+      write_config(early);
+      until_edge(est + longint'(257 - M) * spec_interval() / 2);
+      write_config(late);
+    end
+
+    // a read every other cycle from an interval before the last update to 200 cycles after it
+    until_edge(est + longint'(256 - M) * spec_interval());
+    tags.delete();
+    while (edge_no < est + longint'(257 - M) * spec_interval() + 200) begin
+      send_cmd(cmd_read(REG_COEF + 8'(tags.size() % (2 * N))), tag);
+      tags.push_back(tag);
+      send_sample(gen_next());
+    end
+    foreach (tags[k]) wait_req(tags[k]);
+    wait_block(sticky);
+    read_status(value);
+    sticky |= value;
+    if ((sticky & 16'h3f00) != 0) fail($sformatf("%s: sticky bits %04h", name, sticky & 16'hff00));
+    read_shadow();
+    for (int i = 0; i < MAX_N; i++) begin
+      result_re[i] = fw_re[i];
+      result_im[i] = fw_im[i];
+    end
+    ids.delete();
+    ids.push_back(fw_set());
+    checker_resolve(ids);
+    allow_unknown = 1'b0;
+
+    seen_after = 0;
+    for (int r = 0; r < 2 * N; r++) after[r] = 1'b0;
+    foreach (tags[k]) begin
+      if (!req_done[tags[k]]) continue;
+      address = k % (2 * N);
+      before_value = (address % 2) ? s0_im[address / 2] : s0_re[address / 2];
+      after_value = (address % 2) ? result_im[address / 2] : result_re[address / 2];
+      value = int'($signed(resp(tags[k])[15:0]));
+      if (before_value != after_value && !after[address] && value == after_value) begin
+        after[address] = 1'b1;
+        seen_after++;
+      end
+      if (value != before_value && value != after_value)
+        fail($sformatf("%s: coefficient register %02h read %0d during the load, before %0d, after %0d",
+                       name, REG_COEF + address, value, before_value, after_value));
+      else if (after[address] && value != after_value)
+        fail($sformatf("%s: coefficient register %02h went back to %0d after showing %0d", name, REG_COEF + address, value, after_value));
+    end
+    note($sformatf("%s: %0d coefficient reads around the load, %0d registers seen to change", name, tags.size(), seen_after));
+    samples(50);
+  endtask
+
+  function automatic bit same_set(int a_re[MAX_N], int a_im[MAX_N], int b_re[MAX_N], int b_im[MAX_N]);
+    for (int i = 0; i < N; i++)
+      if (a_re[i] != b_re[i] || a_im[i] != b_im[i]) return 1'b0;
+    return 1'b1;
+  endfunction
+
+  // Registers written during a block are used from the next block on. Four blocks on one replayed
+  // capture: V with writes of X and W during it, W (as written in the first) with writes of X and
+  // V, then V and W each with no writes; the first two must give the sets of the last two.
+  task automatic test_config_blocks();
+    logic [31:0] capture_list[$];
+    config_t v;
+    config_t w;
+    config_t x;
+    real mag;
+    int r_re[4][MAX_N];
+    int r_im[4][MAX_N];
+    int t_re[MAX_N];
+    int t_im[MAX_N];
+
+    mag = ch_g_re * ch_g_re + ch_g_im * ch_g_im;
+    v = '{9, 1, 16'h0c00, q14(ch_g_re / mag), q14(-ch_g_im / mag)};
+    w = '{11, 3, 16'h2000, q14(ch_g_re / mag) - 1200, q14(-ch_g_im / mag) + 1500};
+    x = '{12, 7, 16'hf000, 16'h7fff, 16'h8000};
+    capture_list.delete();
+    for (int k = 0; k < 320; k++) capture_list.push_back(pack(rand_range(-9000, 9000), rand_range(-9000, 9000)));
+
+    config_block(capture_list, 1'b1, v, 1'b1, x, w, "config block 1", t_re, t_im);
+    r_re[0] = t_re;
+    r_im[0] = t_im;
+    expect_config(w, "config block 1");
+    config_block(capture_list, 1'b0, w, 1'b1, x, v, "config block 2", t_re, t_im);
+    r_re[1] = t_re;
+    r_im[1] = t_im;
+    expect_config(v, "config block 2");
+    config_block(capture_list, 1'b0, v, 1'b0, x, x, "config block 3", t_re, t_im);
+    r_re[2] = t_re;
+    r_im[2] = t_im;
+    config_block(capture_list, 1'b1, w, 1'b0, x, x, "config block 4", t_re, t_im);
+    r_re[3] = t_re;
+    r_im[3] = t_im;
+    if (same_set(r_re[2], r_im[2], r_re[3], r_im[3])) fail("config: blocks under V and W gave the same set");
+    if (!same_set(r_re[0], r_im[0], r_re[2], r_im[2]))
+      fail("config: a block with writes during it differs from the block that starts with the same registers");
+    if (!same_set(r_re[1], r_im[1], r_re[3], r_im[3]))
+      fail("config: a block does not take the registers written during the one before");
+    for (int i = 0; i < N; i++)
+      note($sformatf("config: coefficient %0d from %0d,%0d to %0d,%0d under V, %0d,%0d under W", i, s0_re[i], s0_im[i],
+                     r_re[2][i], r_im[2][i], r_re[3][i], r_im[3][i]));
   endtask
 
   task automatic test_ownership();
@@ -2138,6 +2380,8 @@ module txdpd_tb;
     fw_swap();
     samples(100);
     expect_reg(REG_BLOCKS, blocks_before);
+
+    test_config_blocks();
   endtask
 
   // ---------------------------------------------------------------------------

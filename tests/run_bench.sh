@@ -1,10 +1,12 @@
 #!/usr/bin/env bash
 # Builds the top-level testbench on the RTL with Verilator and runs every run of it.
 # Usage: tests/run_bench.sh [RUN...]   (a run is a plusargs string such as "+test=reset")
+# BENCH_RTL names another copy of the RTL folder, for a check on a deliberately broken copy.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
 build=${BENCH_BUILD:-$root/build/bench}
+rtl=${BENCH_RTL:-rtl}
 threads=${BENCH_THREADS:-2}
 period_ns=0.943
 cd "$root" || exit 1
@@ -23,7 +25,7 @@ if [ ${#runs[@]} -eq 0 ]; then
 fi
 
 mkdir -p "$build/logs"
-sources=(tb/txdpd_tb.sv rtl/*.v rtl/macros/*.v tb/cells/ICGx2_ASAP7_75t_L.v)
+sources=(tb/txdpd_tb.sv "$rtl"/*.v "$rtl"/macros/*.v tb/cells/ICGx2_ASAP7_75t_L.v)
 if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -O2 -j "$threads" \
     --top-module txdpd_tb -Mdir "$build/obj" "${sources[@]}" > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
