@@ -1,7 +1,4 @@
-# Corners and clock layers for the stages from the clock tree on
-
-# Clock trunks run on M5 to M7; leaf nets take the signal layers.
-set tree_layers M5-M7
+# Corners for the stages from the clock tree on
 
 # The kit has two SIMPLE_RVT fast files; the older one matches the slow set.
 set fast_libs {}

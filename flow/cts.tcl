@@ -6,16 +6,11 @@ source flow/timing.tcl
 set block [ord::get_db_block]
 file mkdir $build_dir/reports
 
-# Tree layers and wire values
+# Clock wire values
 # The platform's clock wire estimate (51 ohm/um) is that of the lower
-# layers; the trunk runs on M5 to M7, so the tree is sized with M5's values.
-set_routing_layers -signal $signal_layers -clock $tree_layers
+# layers; the clock nets route on M5 to M7, so the tree is sized with
+# M5's values.
 set_wire_rc -clock -layer M5
-
-# Input buffers
-# Every input that switches enters through a buffer of its own, so that
-# its load outside does not depend on the logic behind it.
-buffer_ports -inputs -buffer_cell BUFx2_ASAP7_75t_R
 
 # Macro clock pins
 # The tree builder would give the 22 SRAMs a tree of their own, clocked
@@ -161,6 +156,21 @@ set_dont_touch [get_cells clock_macro_buffer_*]
 detailed_placement
 estimate_parasitics -placement
 report_clock_latency -scenes slow -digits 1 >> $report.tree_built.rpt
+
+# Tree cells
+# The repairs here and at global routing resize cells into any
+# threshold, so the tree's buffers and gates are kept as built, on LVT.
+set tree_cells 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} { continue }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      [$iterm getInst] setDoNotTouch 1
+      incr tree_cells
+    }
+  }
+}
+puts "tree cells kept as built: $tree_cells"
 
 # Repair: setup at the slow corner, hold at the fast one
 # The fakeram inputs need about 50 ps of hold, which their own checks

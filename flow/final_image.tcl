@@ -14,4 +14,6 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -width 1600 $build_dir/final.png
+set image_file [expr {[info exists ::env(IMAGE_FILE)] ? $::env(IMAGE_FILE) : "$build_dir/final.png"}]
+set image_width [expr {[info exists ::env(IMAGE_WIDTH)] ? $::env(IMAGE_WIDTH) : 1600}]
+save_image -width $image_width $image_file

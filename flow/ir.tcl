@@ -1,6 +1,7 @@
-# Static IR drop estimate on the placed design, slow corner
+# Static IR drop estimate at the slow corner, on the placed design or another stage (IR_STAGE)
 source flow/settings.tcl
-load_stage $build_dir/2_place.odb
+set stage [expr {[info exists ::env(IR_STAGE)] ? $::env(IR_STAGE) : "2_place"}]
+load_stage $build_dir/$stage.odb
 source flow/timing.tcl
 
 # The platform gives M8 and M9 no resistance; these are the extraction
@@ -18,9 +19,9 @@ foreach {master watts} {fakeram7_256x32 1.4e-3 fakeram7_64x28 0.5e-3} {
 set supply 0.63
 set_power_activity -input -activity 0.2
 estimate_parasitics -placement
-report_power > $build_dir/reports/2_place_power.rpt
+report_power > $build_dir/reports/${stage}_power.rpt
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0
 foreach net {VDD VSS} {
-  analyze_power_grid -net $net -source_type STRAPS -voltage_file $build_dir/reports/2_place_ir_$net.csv
+  analyze_power_grid -net $net -source_type STRAPS -voltage_file $build_dir/reports/${stage}_ir_$net.csv
 }

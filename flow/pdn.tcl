@@ -7,12 +7,13 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# The M9 straps are close enough that every macro, the narrowest being
-# 8.36 um wide, lies under at least one strap of each net. Their pitch
-# and the four cuts of each rail's via stack were chosen for the static
-# drop at the slow corner, which came to 3.5% at 5.4 um.
-set strap_width 1.0
-set m9_pitch 4.32
+# Rails and M9 straps
+# The drop at the slow corner is set mostly by the rails' via stacks, so
+# the straps are kept under 0.5 um, where the kit's narrow spacing holds,
+# and both nets fit at a 2.16 um pitch. Every macro, the narrowest being
+# 8.36 um wide, lies under several straps of each net.
+set strap_width 0.48
+set m9_pitch 2.16
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -24,15 +25,20 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width -pitch $m9_pitch -offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch 0.114 -max_columns 4
 
-# Macro supply pins are horizontal M4 bars, joined to the M9 straps
-# that cross them.
-define_pdn_grid -name macros -macro -default -starts_with POWER -halo [list $macro_halo $macro_halo]
+# Macro supply pins
+# The pins are horizontal M4 bars, joined to the M9 straps that cross
+# them. The grid keeps 0.2 um less clear of the macros than the rows do,
+# so an M8 strap starts before the pads of the last via stack on its
+# rail instead of beside them (M8 min step).
+set grid_halo [expr {$macro_halo - 0.2}]
+define_pdn_grid -name macros -macro -default -starts_with POWER -halo [list $grid_halo $grid_halo]
 add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch 0.114
 
-# M8 straps are narrow enough to sit on one rail of their own net and
-# clear the via stacks of the other net on the rails next to it. They
-# are a grid of their own, because pdngen would otherwise take them as
-# the rails' first strap layer, which no via can reach.
+# M8 straps
+# Each sits on one rail of its own net and clears the via stacks of the
+# other net on the rails next to it. They are a grid of their own,
+# because pdngen would otherwise take them as the rails' first strap
+# layer, which no via can reach.
 set row_height 0.27
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -51,6 +57,45 @@ add_pdn_stripe -grid mesh -layer M8 -width $m8_width -pitch [expr {40 * $row_hei
 add_pdn_connect -grid mesh -layers {M8 M9} -cut_pitch 0.114
 
 pdngen
+
+# Stacks under the M8 straps
+# Where an M8 strap covers a rail at an M9 strap of the same net, the
+# rail's via stack and the strap's M8-M9 array both put V8 cuts there,
+# since they come from two grids. The stack's V8 via is removed: its
+# M7-M8 via lands on the strap, and the array carries on to M9.
+proc via_layers {box} {
+  set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+  return [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+}
+
+proc cut_rows {box} {
+  if {[$box getBlockVia] eq "NULL"} { return 1 }
+  return [[[$box getBlockVia] getViaParams] getNumCutRows]
+}
+
+foreach net_name {VDD VSS} {
+  set arrays {}
+  set stacks {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] || [via_layers $box] ne {M8 M9}} { continue }
+      if {[cut_rows $box] > 1} { lappend arrays $box } else { lappend stacks $box }
+    }
+  }
+  set removed 0
+  foreach stack $stacks {
+    foreach array $arrays {
+      if {[$stack xMin] < [$array xMax] && [$array xMin] < [$stack xMax] &&
+          [$stack yMin] < [$array yMax] && [$array yMin] < [$stack yMax]} {
+        odb::dbSBox_destroy $stack
+        incr removed
+        break
+      }
+    }
+  }
+  puts "$net_name: [llength $arrays] M8-M9 arrays, $removed of [llength $stacks] stack V8 vias removed under them"
+}
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 

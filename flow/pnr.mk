@@ -58,7 +58,7 @@ $(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_4_pdn.odb flow/scan.tcl $(PNR_COMMON)
 	$(call pnr_stage,flow/scan.tcl,1_5_scan,SCAN_STEP=replace)
 
 # Placement stages
-$(PNR_DIR)/2_1_global.odb: $(PNR_DIR)/1_floorplan.odb flow/global_place.tcl $(PNR_COMMON)
+$(PNR_DIR)/2_1_global.odb: $(PNR_DIR)/1_floorplan.odb flow/global_place.tcl flow/timing.tcl $(SDC_FUNC) $(PNR_COMMON)
 	$(call pnr_stage,flow/global_place.tcl,2_1_global)
 
 $(PNR_DIR)/2_2_scan.odb $(PNR_DIR)/scan_chains.txt &: $(PNR_DIR)/2_1_global.odb flow/scan.tcl $(PNR_COMMON)
@@ -75,11 +75,15 @@ $(PNR_DIR)/placed.png: $(PNR_DIR)/2_place.def flow/image.tcl
 	PNR_BUILD=$(PNR_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/image.tcl > $(PNR_DIR)/image.log 2>&1 \
 	    || { tail -n 20 $(PNR_DIR)/image.log; exit 1; }
 
-# Static IR drop estimate of the placed design
-.PHONY: ir-place
+# Static IR drop estimate of the placed and of the routed design
+.PHONY: ir-place ir-final
 ir-place: $(PNR_DIR)/2_place.odb flow/ir.tcl
 	$(call pnr_stage,flow/ir.tcl,2_place_ir)
 	grep -E 'Net  |Worstcase IR|Percentage' $(PNR_DIR)/2_place_ir.log
+
+ir-final: $(PNR_DIR)/6_final.odb flow/ir.tcl
+	$(call pnr_stage,flow/ir.tcl,6_final_ir,IR_STAGE=6_final)
+	grep -E 'Net  |Worstcase IR|Percentage' $(PNR_DIR)/6_final_ir.log
 
 CLEAN_DIRS += $(PNR_DIR)
 

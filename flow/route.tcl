@@ -23,7 +23,6 @@ if {$step eq "global"} {
   load_corners $build_dir/3_cts.odb
   source flow/timing.tcl
   read_constraints_behind_tree
-  set_routing_layers -signal $signal_layers -clock $tree_layers
 
   # Routing stops with an error where overflow is left.
   global_route -congestion_report_file $report/4_groute_congestion.rpt
@@ -62,7 +61,6 @@ if {$step ne "detailed"} { error "ROUTE_STEP must be global or detailed" }
 load_corners $build_dir/4_groute.odb
 source flow/timing.tcl
 read_constraints_behind_tree
-set_routing_layers -signal $signal_layers -clock $tree_layers
 
 # The kit's technology file has no antenna rules, so check_antennas can
 # only confirm that none apply.

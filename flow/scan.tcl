@@ -67,6 +67,7 @@ if {$step ne "stitch"} { error "SCAN_STEP is replace or stitch, not $step" }
 
 load_stage $build_dir/2_1_global.odb
 set block [ord::get_db_block]
+set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set excluded [sync_first_stage $block]
 
@@ -149,11 +150,24 @@ set listing [open $build_dir/scan_chains.txt w]
 puts $listing "# chain scan_in scan_out length, then the flops from scan_in to scan_out"
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set members [lindex $chains $chain]
-  set previous [[port_net $block "scan_in\[$chain\]"] getNet]
-  if {$previous eq "NULL"} {
-    set previous [odb::dbNet_create $block "scan_in_$chain"]
-    [port_net $block "scan_in\[$chain\]"] connect $previous
+  # Each chain enters through a port buffer of its own, as the other
+  # inputs do, placed at the port until the next global placement.
+  set port [port_net $block "scan_in\[$chain\]"]
+  set port_wire [$port getNet]
+  if {$port_wire eq "NULL"} {
+    set port_wire [odb::dbNet_create $block "scan_in_$chain"]
+    $port connect $port_wire
   }
+  set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] "scan_in_buffer_$chain"]
+  set previous [odb::dbNet_create $block "scan_in_${chain}_buffered"]
+  [$buffer findITerm A] connect $port_wire
+  [$buffer findITerm Y] connect $previous
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   puts $listing "chain $chain scan_in\[$chain\] scan_out\[$chain\] [llength $members]"
   foreach member $members {
     set inst [lindex $member 0]
@@ -168,5 +182,6 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
 }
 close $listing
 puts "stitched $flop_count flops into $scan_chain_count chains"
+global_connect
 
 write_db $build_dir/2_2_scan.odb

@@ -24,8 +24,10 @@ foreach master $macro_masters {
   lappend slow_libs $platform_dir/lib/NLDM/$master.lib
 }
 
-# Kit cells barred from repair, as in the platform; the x4 flop has no scan twin
-set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* DFFL* ICG*}
+# Kit cells barred from repair, as in the platform; the x4 flop has no scan twin.
+# Flops stay on LVT: repair would otherwise move most of them to RVT for leakage.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* SDFL* DFFL* ICG*
+  SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL}
 
 # Floorplan
 set site_name asap7sc7p5t
@@ -39,7 +41,7 @@ set tap_limit 30
 
 # Layers
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M5-M7
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set rail_layers {M1 M2}
@@ -52,6 +54,7 @@ set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
 # Placement
 set place_density 0.60
+set port_buffer BUFx2_ASAP7_75t_R
 set eco_free_share 0.10
 
 # Stage start

@@ -236,7 +236,7 @@ if {[catch {
   }
   verdict pin_sides [expr {$counted > 0 && [llength $faults] == 0}] "$counted ports [lrange $faults 0 3]"
 
-  # Scan chains, traced through the buffers that repair may have added
+  # Scan chains, traced through the buffers and inverters that repair may have added
   proc source_of {net} {
     while {$net ne "NULL"} {
       foreach term [$net getBTerms] {
@@ -248,7 +248,7 @@ if {[catch {
       }
       if {$driver eq "NULL"} { return none }
       set inst [$driver getInst]
-      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} { return "inst [$inst getName]" }
+      if {![regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} { return "inst [$inst getName]" }
       set net NULL
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} { set net [$iterm getNet] }
@@ -331,6 +331,11 @@ if {[catch {
       lappend faults "$kind layers $range"
     }
   }
+  lassign [split $signal_layers -] signal_low signal_high
+  lassign [split $clock_layers -] clock_low clock_high
+  if {[layer_number $clock_low] < [layer_number $signal_low] || [layer_number $clock_high] > [layer_number $signal_high]} {
+    lappend faults "clock layers outside the signal layers"
+  }
   verdict routing_layers [expr {[llength $faults] == 0}] "signal $signal_layers, clock $clock_layers [join $faults {; }]"
 
   # Supply wiring: rails on M1 and M2, straps on M8 and M9; on M3 to M7
@@ -351,6 +356,38 @@ if {[catch {
     }
   }
   verdict supply_layers [expr {$strap_count > 0 && [llength $faults] == 0}] "$strap_count shapes on [join $strap_layers /], rails on [join $rail_layers /] [lrange $faults 0 3]"
+
+  # Supply vias: no two vias of a net between the same layers overlap
+  set faults {}
+  set via_count 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} { continue }
+    set by_layers [dict create]
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia]} { continue }
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        dict lappend by_layers "[[$via getBottomLayer] getName]-[[$via getTopLayer] getName]" \
+          [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        incr via_count
+      }
+    }
+    dict for {layers boxes} $by_layers {
+      set boxes [lsort -integer -index 0 $boxes]
+      set count [llength $boxes]
+      for {set i 0} {$i < $count} {incr i} {
+        lassign [lindex $boxes $i] x0 x1 y0 y1
+        for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+          lassign [lindex $boxes $j] other_x0 other_x1 other_y0 other_y1
+          if {$other_x0 >= $x1} { break }
+          if {$other_y0 < $y1 && $y0 < $other_y1} {
+            lappend faults [format "%s %s at %.3f %.3f" [$net getName] $layers [um $other_x0] [um $other_y0]]
+          }
+        }
+      }
+    }
+  }
+  verdict supply_vias [expr {$via_count > 0 && [llength $faults] == 0}] "$via_count vias, [llength $faults] overlapping [lrange $faults 0 2]"
 } message]} {
   verdict script 0 $message
 }
