@@ -17,7 +17,7 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LIBS_SS := $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
     $(foreach vt,LVT RVT SLVT,$(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))
 LIBS_MACRO := $(LIB_DIR)/fakeram7_64x28.lib $(LIB_DIR)/fakeram7_256x32.lib
-# Layout may resize flops into the other thresholds, so proofs of later netlists read them too.
+# The proofs also read the other flop thresholds, so that a netlist with a resized flop still links.
 LIBS_SEQ_OTHER := $(LIB_DIR)/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib $(LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib
 
 # The placement flow writes this netlist; equiv-place takes another by PLACED_NETLIST=path.
@@ -107,3 +107,26 @@ xcheck-bad:
 	$(call must_fail,bash tools/xcheck.sh rtl $(XCHECK_DIR)/bad/rtl $(XCHECK_DIR)/bad,$(XCHECK_DIR)/bad/check.txt,^XCHECK unknown status_valid)
 
 CLEAN_DIRS += $(SCAN_DIR) $(XCHECK_DIR)
+
+# Hand-off views of the routed block, one corner per session
+.PHONY: handoff
+handoff: $(BUILD)/pnr/handoff/txdpd_SS.lib $(BUILD)/pnr/handoff/txdpd_FF.lib
+
+$(BUILD)/pnr/handoff/txdpd_%.lib: $(BUILD)/pnr/6_final.def flow/handoff.tcl $(SDC_FUNC)
+	$(call pnr_stage,flow/handoff.tcl,handoff_$*,VIEW_CORNER=$*)
+
+# Sign-off of the whole block from a clean build: layout to GDS, the sign-off command, the own checks
+# and their bad cases. The sign-off figures are recorded in runs/signoff.csv.
+.PHONY: signoff signoff-own
+signoff: synth place cts route final gds handoff
+	signoff run signoff/txdpd.toml --record
+	$(MAKE) signoff-own
+
+signoff-own: check-floorplan check-floorplan-bad reports reports-bad scan-sim scan-sim-bad xcheck xcheck-bad
+
+# The picture of the routed layout in the README, made from the final DEF
+.PHONY: doc-image
+doc-image: $(BUILD)/pnr/6_final.def flow/final_image.tcl
+	PNR_BUILD=$(BUILD)/pnr IMAGE_FILE=doc/images/layout.png IMAGE_WIDTH=720 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/final_image.tcl > $(BUILD)/pnr/doc_image.log 2>&1 \
+	    || { tail -n 20 $(BUILD)/pnr/doc_image.log; exit 1; }

@@ -41,3 +41,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after the floorplan; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["tx_in_tlast"]
+reason = "TX in carries no frames, so tlast is accepted with every beat and has no use in the block"

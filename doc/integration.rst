@@ -1,0 +1,75 @@
+Integration notes
+=================
+
+txdpd is delivered as a hard block for the transmit chain, one instance per chain. These notes give
+what the chip needs to place, connect, time and test it. Ports, packets and registers are in
+interface.rst, and spec.rst describes the function.
+
+Views
+-----
+
+``make handoff`` writes the views of the routed block into build/pnr/handoff/, from the final
+database that ``make final`` leaves, and ``make gds`` writes the merged layout.
+
+==================  =========================================================================
+View                Content
+==================  =========================================================================
+txdpd.lef           abstract: outline, pins on M4 and M5, obstructions of the used layers
+txdpd_SS.lib        timing model at SS, 0.63 V, 100 C, written with only that corner loaded
+txdpd_FF.lib        timing model at FF, written in a session of its own
+txdpd.v             final netlist, with scan chains and the cells of the clock tree
+txdpd.spef          parasitics of the routed block (the kit has one set of extraction rules)
+txdpd_func.sdc      the functional constraints as the timer resolved them after the clock tree
+6_final.gds         the block's GDS; the SRAM macros are referenced by name and have no layout
+==================  =========================================================================
+
+The timing models are written without the port driving cell, so the parent's own drivers and wires
+count once. The SRAM macros have typical views only, so every figure that rests on them is an
+estimate, and the constraints derate them by 10% where cells take 5%.
+
+Clocking
+--------
+
+clk enters at the middle of the north edge. The block's clock tree has an insertion delay of about
+200 to 270 ps at SS (runs/ gives the figure of the current layout), and the port budgets count from
+the mean arrival of the clock at the port registers. The CFR and DAC-interface neighbors launch and
+capture on the same clock spine with no retiming FIFO, so the chip's spine must deliver clk to this
+block's pin with the same latency, within the skew that the neighbors' budgets allow.
+
+=============  =========  ========  ==================================================
+Interface      Edge       Budget    Meaning
+=============  =========  ========  ==================================================
+TX in          west       330 ps    input delay, from the mean clock arrival
+tx_in_tready   west       420 ps    output delay
+TX out         east       470 ps    output delay
+Loopback       south      420 ps    input delay
+Status         south      420 ps    output delay
+Scan           north      3000 ps   input and output delay in shift mode (10 ns)
+=============  =========  ========  ==================================================
+
+Reset
+-----
+
+rst_n is asynchronous, active low, and must stay low for at least 16 clock cycles with the clock
+running. The block synchronizes it in two stages, so its release may come at any time. The block is
+in reset three edges after rst_n falls, and tx_in_tready rises three edges after it rises.
+
+Power
+-----
+
+The supply pins are the M9 straps of VDD and VSS. The grid is a mesh of M8 and M9 straps over the
+whole block, joined to the standard-cell rails on M1 and M2 and to the macros' M4 supply pins by via
+stacks, with no supply straps on M3 to M7. Nothing of the chip's grid may run on M1 to M7 over the
+block, since those layers carry the block's signals. The static IR drop inside the block is held
+under the specification's 3% per rail at SS. A chip-level analysis adds the drop of the chip's own
+grid to it, so the two levels share the 3%.
+
+Test
+----
+
+Scan shift runs with scan_en high and clk at 100 MHz through 16 chains between scan_in[i] and
+scan_out[i] on the north edge. build/pnr/scan_chains.txt lists each chain's flops in shift order. The
+kit's scan flops have an inverting output, so each chain passes data true or inverted by its number of
+inversions, which the chain list and tests/scan/ give. The clock gates take scan_en as their test
+enable and are open during shift. The first stage of the reset synchronizer is the only register
+outside the chains.
