@@ -119,8 +119,7 @@ $(BUILD)/pnr/handoff/txdpd_%.lib: $(BUILD)/pnr/6_final.def flow/handoff.tcl $(SD
 # and their bad cases. The sign-off figures are recorded in runs/signoff.csv.
 .PHONY: signoff signoff-own
 signoff: synth place cts route final gds handoff
-	signoff run signoff/txdpd.toml --record
-	$(MAKE) signoff-own
+	signoff run signoff/txdpd.toml --record; status=$$?; $(MAKE) signoff-own || status=1; exit $$status
 
 signoff-own: check-floorplan check-floorplan-bad reports reports-bad scan-sim scan-sim-bad xcheck xcheck-bad
 

@@ -178,7 +178,19 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     puts $listing "  [$inst getName]"
   }
   if {[lindex $members end 0] eq $excluded} { error "chain $chain ends on [$excluded getName]" }
-  [port_net $block "scan_out\[$chain\]"] connect $previous
+  # The chain leaves through a port buffer of its own too, so the port never
+  # loads the last flop's functional net.
+  set port [port_net $block "scan_out\[$chain\]"]
+  set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] "scan_out_buffer_$chain"]
+  set port_wire [odb::dbNet_create $block "scan_out_$chain"]
+  [$buffer findITerm A] connect $previous
+  [$buffer findITerm Y] connect $port_wire
+  $port connect $port_wire
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set x [expr {min(max([$pin_box xMin], [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+  set y [expr {min(max([$pin_box yMin], [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
 }
 close $listing
 puts "stitched $flop_count flops into $scan_chain_count chains"
