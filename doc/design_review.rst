@@ -7,7 +7,8 @@ fix. The last column names the test or run that shows it. A test named there was
 RTL unless the entry says otherwise, and runs/ gives the results.
 
 R1 to R16 come from the first review of the plan, and C1 to C4 from a second reading of the plan and
-the requirements.
+the requirements. The runs named are the ten runs of tb/txdpd_tb.sv and the cases of tests/cases/,
+all passing on the RTL of the RTL freeze.
 
 .. list-table::
    :header-rows: 1
@@ -23,109 +24,115 @@ the requirements.
      - A loopback phase of 120 degrees makes the target x - f diverge (1.73 times the error per
        block), and a loop gain of 0.9 raises the transmit level.
      - Complex loop gain g_lb (GLB_RE, GLB_IM), target e = x - g_lb*f.
-     - bench run workload (closed loop, rotated and attenuated loopback); case estimate
+     - bench run workload (closed loop over three blocks, image from -29.9 to -60.4 dBc); case
+       estimate (120 degrees, gain 0.8, bit-exact against the model)
    * - R2
      - serious
      - Two sets captured under the same coefficients are both applied, and the error cycles.
      - A capture is armed only after the swap that applied the previous estimate, plus SETTLE.
        A set captured before the latest swap is stale and never estimated.
-     - bench run workload (several blocks); directed stale-set test (STALE)
+     - bench run workload (three blocks); stale-set test in run reset and case estimate_overflow
    * - R3
      - serious
      - The recursion fits e = w^H*phi, so adding w doubles quadrature LO leakage every block.
      - The shadow load adds 2^-s*conj(w).
-     - bench run workload; model convergence check in model/test_model.py
+     - bench run workload (LO leakage from -30.6 to -78.6 dBc); closed loop in model/test_model.py
    * - R4
      - serious
      - A closed clock gate keeps its registers from seeing the synchronous reset.
      - The clock-gate wrapper ORs the local reset into the enable.
-     - reset run from a random start state; four-state reset check
+     - sign-off gatesim (every run from three random starts and all ones); tests/xcheck (four
+       states, RTL and netlist)
    * - R5
      - serious
      - A silent block grows unexcited covariance directions by (1 + 2^-k)^256 and wraps the entries.
      - L from 8 to 12, saturating write-back with the sticky bit COV_OVF.
-     - directed silent and low-level blocks; case estimate_floor
+     - bench run silent (silent block sets COV_OVF, low-level block does not); case
+       estimate_overflow
    * - R6
      - serious
      - A firmware swap in the middle of the estimator's shadow load mixes two sets.
      - The estimator owns the shadow bank and the swap from its last update to its swap; firmware
        accesses there are dropped with FW_DROP.
-     - directed test of a write and a swap in each cycle of the window
+     - bench run ownership (a write and a swap in each of the 38 cycles of the window)
    * - R7
      - serious
      - The denominator-floor change adds about 190 ps after the d register, which the planned slack
        cannot take.
      - d = lambda + s is registered, and the stage after it keeps at least 250 ps of slack. FLOOR is
        a power of two.
-     - placed timing of that stage (runs/)
+     - routed timing of run 002: 432.8 ps of slack at SS after the d register
    * - R8
      - serious
      - An input rail of 32760 rounds to +2048 in 12 bits and wraps to -2048.
      - Every narrowing saturates after rounding, and q12 holds twice full scale.
-     - case rounding; directed full-scale and tie test
+     - case rounding; bench run forward (full scale and every tie, bit-exact)
    * - R9
      - serious
      - The kit's 256x32 model ORs new data into old and starts unknown.
      - Own models of both macros, following the Liberty.
-     - every bench run uses them; gate-level runs from random memories
+     - every bench run uses them; sign-off gatesim fills the memories at random
    * - R10
      - serious
      - At M = 2 the plan's phases exceed the scaled interval.
      - s split over both lanes, the error computed during the reciprocal, the covariance initialized
        once per block.
-     - bench figures update_interval_cycles and update_cycles
+     - bench figures update_interval_cycles (122) and update_cycles (109) at M = 2
    * - R11
      - minor
      - After a role-exchange swap the shadow is one generation old, so a partial write brings back
        old coefficients.
      - The swap is a parallel copy, so the shadow always holds the newest set.
-     - case swap; directed partial write and swap
+     - case swap (partial writes and swaps with samples flowing)
    * - R12
      - minor
      - The DC term is added five stages after the products, so samples in flight mix two sets.
      - The DC term's copy is delayed by those stages.
-     - case swap; directed check that each sample is wholly old or new
+     - case swap; bench run forward (each sample wholly old or new across every swap)
    * - R13
      - minor
      - Sample 0 of a set needs samples from before the set.
      - The first M-1 samples only fill the taps: 257-M updates a set.
-     - cases estimate and estimate_floor (model and RTL agree on the update count)
+     - cases estimate and estimate_overflow (model and RTL agree bit for bit)
    * - R14
      - minor
      - Lane 1 scattering the diagonal doubles it.
      - Lane 1 skips the diagonal.
-     - cases estimate and estimate_floor (bit-exact against the model)
+     - cases estimate and estimate_overflow; estimator unit bench (every covariance entry)
    * - R15
      - minor
      - Small corrections are lost in 12-bit coefficients.
      - The shadow keeps 16 bits, the swap rounds into the 12-bit active bank.
-     - bench run workload (residual image reported)
+     - bench run workload (image -60.4 dBc after three blocks)
    * - R16
      - minor
      - 215 x 108 um is not 2:1 nor on the site grid.
      - Core sized in whole rows, width exactly twice the height.
-     - scripts/check_floorplan in CI
+     - scripts/check_floorplan.tcl in CI (217.08 x 108.54 um, 402 rows)
    * - C1
      - serious
      - A half-written firmware set goes on air with the estimator's swap, and a correction measured
        under older coefficients is added to a new firmware set.
      - Outside the ownership window, the first firmware shadow write or swap aborts any capture or
        block, and the loop holds until firmware's swap, then settles and re-arms.
-     - directed abort and HOLD test
+     - bench run ownership (a write just before the window aborts the block; HOLD until
+       firmware's swap)
    * - C2
      - serious
      - A floor compare that is a NOR of the sign and the upper bits misses every negative d.
      - The floor is a signed comparison: selected when d is negative or its upper bits are all
        zero.
-     - specification only until the change is built; case estimate_floor gives negative d
+     - not built yet: the change is specified; case estimate_overflow gives 56 updates with d
+       below the floor, some negative
    * - C3
      - serious
      - A loopback alignment counted in valid samples slips by one sample when the stream has gaps.
      - The loop delay is defined in clock cycles, and lb_in_valid repeats tx_out_valid's gaps.
-     - directed capture with gaps before and during the capture
+     - bench run readback (gaps before and during a capture; a one-cycle offset fails it)
    * - C4
      - serious
      - The covariance was loaded by the previous block's last update, so a reset or a new DELTA
        leaves the wrong start value.
      - Each block writes DELTA*I into the copy it reads first, with the DELTA taken at its start.
-     - cases estimate and estimate_floor; directed DELTA change between blocks
+     - bench run silent (a saturating block at DELTA 64, then a block at DELTA 16 without
+       COV_OVF); cases estimate and estimate_overflow

@@ -296,3 +296,10 @@ and cleared like the other sticky bits when STATUS is read. It reads 0 in the ba
 
 ECO room. About 10% of free area is left near u_recip, u_sat and the readback engine, and groups of
 spare gates (no spare flops) are scattered over the core.
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 15be429, after the first whole sign-off of the layout. The base revision's
+RTL stays as it is from then on, and the late changes come as ECOs on its routed database. The outline is fixed with the freeze: the core is 217.08 x 108.54 um (4,020 sites by 402
+rows, 23,562 um2), placed 2.16 um inside a die of 221.40 x 112.86 um (24,987 um2).
