@@ -241,27 +241,28 @@ Units and size
 The first synthesis counted 46,024 cells at M = 2, 55,042 at M = 3 and 64,604 at M = 4, with the
 synthesis script of tools/ at the slow corner (runs/ gives the run), so M = 2 was chosen. The estimator
 came out larger than planned, mostly in its register files, where the scatter lane's 48-bit partial
-sums share storage with g. The counts below are of that M = 2 netlist, before scan and placement.
+sums share storage with g. The counts below are of the M = 2 netlist of the frozen RTL, before scan and
+placement (45,802 cells, run 004).
 
 =================  ==============================================================  =======  ======
 Unit               Function                                                         Plan     M = 2
                                                                                     (M = 3)
 =================  ==============================================================  =======  ======
 u_rx_decode        TX in register, splits samples from command words                1,000    115
-u_regs             registers, loop control, readback engine, status stream          2,500    1,319
-u_basis            x12, m2 and q12, pipelined                                       2,500    1,345
-u_taps             delay line of x12 and q12                                        800      97
-u_filter           8M multipliers, rounding, adder trees, DC add                    13,000   6,974
-u_sat              output saturator and TX out register                             600      312
-u_coef             shadow and active banks, update port, swap                       3,000    3,522
+u_regs             registers, loop control, readback engine, status stream          2,500    1,326
+u_basis            x12, m2 and q12, pipelined                                       2,500    1,319
+u_taps             delay line of x12 and q12                                        800      96
+u_filter           8M multipliers, rounding, adder trees, DC add                    13,000   7,047
+u_sat              output saturator and TX out register                             600      284
+u_coef             shadow and active banks, update port, swap                       3,000    3,603
 u_capture          capture control, alignment counter, six capture macros           1,200    997
-u_est/u_est_seq    estimator sequencer, regressor load, covariance bank port        3,000    2,203
-u_est/u_est_lane*  two complex MAC lanes, 28 x 18 bits into 48-bit accumulators     16,000   16,214
-u_est/u_est_vec    register files for g, phi, k and w                               3,500    7,649
-u_est/u_recip      reciprocal unit                                                  2,500    1,947
-u_est, other       covariance bank multiplexers, clock gate                         -        2,800
-top, other         reset synchronizer, glue                                         -        530
-Total                                                                               49,600   46,024
+u_est/u_est_seq    estimator sequencer, regressor load, covariance bank port        3,000    2,235
+u_est/u_est_lane*  two complex MAC lanes, 28 x 18 bits into 48-bit accumulators     16,000   16,255
+u_est/u_est_vec    register files for g, phi, k and w                               3,500    7,228
+u_est/u_recip      reciprocal unit                                                  2,500    1,918
+u_est, other       covariance bank multiplexers, clock gate                         -        2,872
+top, other         reset synchronizer, glue                                         -        507
+Total                                                                               49,600   45,802
 =================  ==============================================================  =======  ======
 
 Memories
