@@ -265,6 +265,39 @@ top, other         reset synchronizer, glue                                     
 Total                                                                               49,600   45,802
 =================  ==============================================================  =======  ======
 
+Floorplan
+---------
+
+The core is a 2:1 rectangle sized in whole rows for 45% starting utilization. After the scan swap the
+cells take 7,074 um2 and the macros 3,511 um2, so the core needs 23,524 um2, a height of 108.45 um. That
+rounds up to 402 rows of 0.27 um, 108.54 um, and the width is twice that, 217.08 um or 4,020 sites, at
+44.93%. The die adds 2.16 um on each side. The data flow runs west to east along the north half, and
+the estimator fills the south half. The scripts fix the macros, the pins and the ECO rooms; the
+timing-driven placer puts each unit near the pins and macros it connects, so the regions below are the
+planned ones and the layout picture in the README shows where the units came to lie.
+
+==================  ================================================================================
+Region              Contents
+==================  ================================================================================
+north-west          TX in pins on the west edge, u_rx_decode, u_regs, u_basis
+north, middle       u_taps, u_filter and u_coef
+north-east          u_sat and the TX out pins on the east edge
+south-west          six capture macros flush with the south edge, in three mirrored pairs whose pins
+                    face a 10.8 um channel; u_capture; loopback pins on the south edge, west part
+south, middle       sixteen covariance macros in two columns of eight, flush with the south edge and
+                    0.24 um apart, pins facing a lane channel of 18% of the core width between the
+                    columns, which holds the lanes and u_est_vec; u_est_seq and u_recip north of them
+south-east          status pins on the south edge, east part
+north edge          clk and rst_n in the middle, scan_en, scan_in and scan_out
+==================  ================================================================================
+
+Every macro has a 1 um halo. Signals route on M2 to M7 (M1 holds the cell pins) and the clock tree on
+M5 to M7. The standard-cell rails on M1 and M2 are joined by via stacks to M9 straps of 0.48 um at a
+2.16 um pitch and to M8 straps of 0.36 um every 40 rows, and the macros' M4 supply pins are reached by
+stacks of their own, so no supply strap runs on M3 to M7. The block's supply pins are the M9 straps.
+About 10% free area is kept near u_recip, u_sat and the readback engine of u_regs, and 32 groups of
+spare gates (NAND2, NOR2, INV, AOI22, OAI22, BUF, inputs tied) are spread over the core.
+
 Memories
 --------
 
