@@ -44,8 +44,12 @@ check (13 of 13, a flipped bank fails), the clock report (a delayed leaf fails a
 skew), the SLVT share (68% fails), the scan shift simulation (16 of 16 chains; a bypassed flop and a
 tied scan enable fail) and the four-state reset check (RTL and netlist; a dropped reset fails).
 
-What the sign-off leaves open and this run did not check: the DRC deck drew 56 of the die's 276
-windows; the SRAM macros have typical views only, so timing, power and IR drop through them are
+The DRC deck draws 56 of the die's 276 windows in a run. Two more draws on the same layout
+(``signoff run signoff/txdpd.toml --only drc --seed 2``, then ``--seed 3``) also passed with no judged
+marker, so up to 168 windows were checked; the draws may overlap.
+
+What the sign-off leaves open and this run did not check: the DRC windows that none of the three draws
+took; the SRAM macros have typical views only, so timing, power and IR drop through them are
 estimates; the equivalence of the final netlist to the RTL rests on random cycles for 1,173 of 21,487
 compare points, while the proof against the synthesized netlist is complete. The ECO revision does
 not exist yet.

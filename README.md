@@ -24,7 +24,8 @@ ECO revision and its sign-off configuration do not exist yet.
 Open points and limits of what was checked:
 
 - The ECOs (denominator floor and sticky clip flag) are not built.
-- The kit's DRC deck ran on 56 of the die's 276 windows, as the sign-off command draws them.
+- The kit's DRC deck runs on 56 of the die's 276 windows a draw; three draws (seeds 1 to 3) passed, which
+  cover at most 168 windows.
 - The SRAM macros have typical views only, so timing, power and IR drop through them are estimates.
 - The final netlist's match to the RTL rests on random cycles for 1,173 of 21,487 compare points; the
   synthesized netlist is proved equal to the RTL in full.
@@ -53,7 +54,7 @@ Figures come from run 004 unless the last column says otherwise (runs/README.rst
 | Update interval, scaled to 13 unknowns | at most 256 cycles | 254.5 (122 at 9 unknowns) | bench, workload |
 | Update length within its interval | at most 122 cycles | 109 | bench, workload |
 | Cells | about 50,000 | 45,802 synthesized (M = 2), 52,232 placed | sign-off |
-| DRC and router violations | none | 0 and 0 (the deck drew 56 of 276 windows) | sign-off |
+| DRC and router violations | none | 0 and 0 (three draws of 56 of 276 windows) | sign-off |
 
 ## Building and testing
 
