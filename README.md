@@ -24,7 +24,7 @@ ECO revision and its sign-off configuration do not exist yet.
 Open points and limits of what was checked:
 
 - The ECOs (denominator floor and sticky clip flag) are not built.
-- The kit's DRC deck runs on 56 of the die's 276 windows a draw; three draws (seeds 1 to 3) passed, which
+- The kit's DRC deck runs on 56 of the die's 276 windows a draw; the default draw and those of seeds 2 and 3 passed, which
   cover at most 168 windows.
 - The SRAM macros have typical views only, so timing, power and IR drop through them are estimates.
 - The final netlist's match to the RTL rests on random cycles for 1,173 of 21,487 compare points; the
