@@ -93,3 +93,9 @@ max = 256
 figure = "update_margin_cycles"
 value = "bench_update_interval_cycles - bench_max_update_cycles"
 min = 0
+
+# outline fixed at RTL freeze: the 2:1 core at 45% starting utilization (217.08 x 108.54 um) in a 221.40 x 112.86 um die
+[[goal]]
+figure = "die_area_um2"
+min = 24980
+max = 24995
