@@ -15,8 +15,9 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram7_*]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram7_*]
 
 # Mode
-# Shift mode holds scan_en high: every scanned register shifts and the clock gates stay open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free here, so this mode times both the shift and the capture cycle at the tester's
+# clock, and the scan enable itself from its port through its buffer tree to every scan multiplexer and
+# clock-gate test enable. A case value on it would leave that tree untimed in every mode.
 
 # Port environment
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]

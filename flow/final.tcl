@@ -1,7 +1,8 @@
 # Final database, DEF, netlist, parasitics and reports of the routed design
 source flow/settings.tcl
 source flow/corners.tcl
-load_corners $build_dir/5_route.odb
+set routed_odb [expr {[info exists ::env(ROUTED_ODB)] ? $::env(ROUTED_ODB) : "$build_dir/5_route.odb"}]
+load_corners $routed_odb
 source flow/timing.tcl
 read_constraints_behind_tree
 set report $build_dir/reports/6_final

@@ -5,6 +5,17 @@ set view_corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : 
 set view_dir $build_dir/handoff
 file mkdir $view_dir
 
+# Shift-mode constraints, written out with the port budgets resolved
+if {$view_corner eq "shift"} {
+  foreach lib $slow_libs { read_liberty $lib }
+  read_db $build_dir/6_final.odb
+  set ::clock_tree_built 1
+  source $::env(SHIFT_SDC)
+  set_propagated_clock [all_clocks]
+  write_sdc -no_timestamp $view_dir/txdpd_shift.sdc
+  exit
+}
+
 # One corner per session: with two loaded, the fast view takes the slow clock-to-output.
 set view_libs {}
 foreach lib [concat $slow_libs] {
@@ -36,4 +47,6 @@ if {$view_corner eq "SS"} {
   write_verilog $view_dir/txdpd.v
   write_sdc -no_timestamp $view_dir/txdpd_func.sdc
   file copy -force $build_dir/6_final.spef $view_dir/txdpd.spef
+  file copy -force $build_dir/6_final.odb $view_dir/txdpd.odb
+  file copy -force $build_dir/6_final.def $view_dir/txdpd.def
 }

@@ -46,6 +46,71 @@ dict for {unit pattern} $eco_units {
   puts [format "ECO room for %s: %s at %d%%" $unit $box $eco_density]
 }
 
+# scan_en tree
+# Built from the first placement, ahead of the timing-driven one, which would otherwise buffer the
+# net itself.
+proc buffer_by_location {net group_size level} {
+  set block [ord::get_db_block]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads] <= $group_size} { return }
+  set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+  set bands [expr {int(ceil(sqrt(double([llength $loads]) / $group_size)))}]
+  set loads [lsort -integer -index 2 $loads]
+  set per_band [expr {int(ceil(double([llength $loads]) / $bands))}]
+  set index 0
+  for {set band 0} {$band < $bands} {incr band} {
+    set members [lsort -integer -index 1 [lrange $loads [expr {$band * $per_band}] [expr {($band + 1) * $per_band - 1}]]]
+    for {set start 0} {$start < [llength $members]} {incr start $group_size} {
+      set group [lrange $members $start [expr {$start + $group_size - 1}]]
+      set name "scan_en_buffer_${level}_$index"
+      set buffer [odb::dbInst_create $block $buffer_master $name]
+      set leaf [odb::dbNet_create $block "scan_en_${level}_$index"]
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $leaf
+        incr sum_x [lindex $load 1]
+        incr sum_y [lindex $load 2]
+      }
+      [$buffer findITerm Y] connect $leaf
+      [$buffer findITerm A] connect $net
+      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $buffer setPlacementStatus PLACED
+      incr index
+    }
+  }
+  buffer_by_location $net $group_size [expr {$level + 1}]
+}
+set scan_enable [[$block findBTerm scan_en] getNet]
+buffer_by_location $scan_enable 24 0
+
+# The port drives one root buffer, and neither the timing-driven placement nor repair touches the
+# port net or the leaf nets. Left to them, the port net once drove a scan flop with no buffer between,
+# which missed hold in shift mode by 21 ps at the fast corner. The nets between root and leaves span
+# the die, so repair may buffer and size them for slew.
+set root [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] scan_en_buffer_root]
+set root_net [odb::dbNet_create $block scan_en_root]
+foreach iterm [$scan_enable getITerms] {
+  if {[$iterm isInputSignal]} {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+}
+[$root findITerm A] connect $scan_enable
+[$root findITerm Y] connect $root_net
+set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+$root setLocation [$pin_box xMin] [expr {[$pin_box yMin] - 2 * $dbu}]
+$root setPlacementStatus PLACED
+set_dont_touch [get_nets {scan_en scan_en_0_*}]
+global_connect
+
 global_placement -timing_driven -routability_driven -density $place_density
 
 # The partial blockages shape the global placement only. Taps and end
@@ -87,48 +152,6 @@ for {set column 0} {$column < $spare_columns} {incr column} {
 global_connect
 puts "spare cells: $spare_count in [expr {$spare_columns * $spare_rows}] groups"
 
-# scan_en tree
-proc buffer_by_location {net group_size level} {
-  set block [ord::get_db_block]
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend loads [list $iterm $x $y]
-    }
-  }
-  if {[llength $loads] <= $group_size} { return }
-  set buffer_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-  set bands [expr {int(ceil(sqrt(double([llength $loads]) / $group_size)))}]
-  set loads [lsort -integer -index 2 $loads]
-  set per_band [expr {int(ceil(double([llength $loads]) / $bands))}]
-  set index 0
-  for {set band 0} {$band < $bands} {incr band} {
-    set members [lsort -integer -index 1 [lrange $loads [expr {$band * $per_band}] [expr {($band + 1) * $per_band - 1}]]]
-    for {set start 0} {$start < [llength $members]} {incr start $group_size} {
-      set group [lrange $members $start [expr {$start + $group_size - 1}]]
-      set name "scan_en_buffer_${level}_$index"
-      set buffer [odb::dbInst_create $block $buffer_master $name]
-      set leaf [odb::dbNet_create $block "scan_en_${level}_$index"]
-      set sum_x 0
-      set sum_y 0
-      foreach load $group {
-        [lindex $load 0] disconnect
-        [lindex $load 0] connect $leaf
-        incr sum_x [lindex $load 1]
-        incr sum_y [lindex $load 2]
-      }
-      [$buffer findITerm Y] connect $leaf
-      [$buffer findITerm A] connect $net
-      $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-      $buffer setPlacementStatus PLACED
-      incr index
-    }
-  }
-  buffer_by_location $net $group_size [expr {$level + 1}]
-}
-buffer_by_location [[$block findBTerm scan_en] getNet] 24 0
-global_connect
 
 estimate_parasitics -placement
 repair_design

@@ -5,10 +5,26 @@ NETLIST := $(SYNTH_DIR)/txdpd.v
 PNR_ENV := PNR_BUILD=$(PNR_DIR) NETLIST=$(NETLIST) FUNC_SDC=$(SDC_FUNC) PNR_THREADS=$(THREADS)
 PNR_COMMON := flow/settings.tcl
 
+# Content stamps
+# A stage is redone when the content of its scripts, its constraints, the netlist or an earlier stage's
+# stamp changes, not after a mere touch: each stamp also holds the stamp of the stage before it.
+define pnr_checksum
+	@mkdir -p $(@D)
+	@{ $(PNR_VERSION); sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
 # $(1) script, $(2) log name, $(3) extra environment
 define pnr_stage
 	@mkdir -p $(PNR_DIR)
 	$(PNR_ENV) $(3) $(PNR) $(1) > $(PNR_DIR)/$(2).log 2>&1 || { tail -n 30 $(PNR_DIR)/$(2).log; exit 1; }
+endef
+
+# The same in another layout folder: $(1) folder, $(2) script, $(3) log name, $(4) extra environment
+define layout_stage
+	@mkdir -p $(1)
+	PNR_BUILD=$(1) FUNC_SDC=$(SDC_FUNC) PNR_THREADS=$(THREADS) $(4) $(PNR) $(2) > $(1)/$(3).log 2>&1 \
+	    || { tail -n 30 $(1)/$(3).log; exit 1; }
 endef
 
 .PHONY: floorplan place ci-place check-floorplan check-floorplan-bad
@@ -42,33 +58,57 @@ check-floorplan-bad: $(PNR_DIR)/2_place.def $(PNR_DIR)/scan_chains.txt scripts/c
 	        echo "bad case failed as it must"; else echo "bad case was not caught"; exit 1; fi
 
 # Floorplan stages
-$(PNR_DIR)/1_1_floorplan.odb: $(NETLIST) flow/floorplan.tcl $(PNR_COMMON)
+$(PNR_DIR)/1_1_floorplan.sha256: FORCE
+	$(call pnr_checksum,$(NETLIST) flow/floorplan.tcl $(PNR_COMMON))
+
+$(PNR_DIR)/1_1_floorplan.odb: $(PNR_DIR)/1_1_floorplan.sha256
 	$(call pnr_stage,flow/floorplan.tcl,1_1_floorplan)
 
-$(PNR_DIR)/1_2_macros.odb: $(PNR_DIR)/1_1_floorplan.odb flow/macros.tcl $(PNR_COMMON)
+$(PNR_DIR)/1_2_macros.sha256: $(PNR_DIR)/1_1_floorplan.sha256 FORCE
+	$(call pnr_checksum,flow/macros.tcl $(PNR_COMMON) $(PNR_DIR)/1_1_floorplan.sha256)
+
+$(PNR_DIR)/1_2_macros.odb: $(PNR_DIR)/1_2_macros.sha256 | $(PNR_DIR)/1_1_floorplan.odb
 	$(call pnr_stage,flow/macros.tcl,1_2_macros)
 
-$(PNR_DIR)/1_3_pins.odb: $(PNR_DIR)/1_2_macros.odb flow/pins.tcl $(PNR_COMMON)
+$(PNR_DIR)/1_3_pins.sha256: $(PNR_DIR)/1_2_macros.sha256 FORCE
+	$(call pnr_checksum,flow/pins.tcl $(PNR_COMMON) $(PNR_DIR)/1_2_macros.sha256)
+
+$(PNR_DIR)/1_3_pins.odb: $(PNR_DIR)/1_3_pins.sha256 | $(PNR_DIR)/1_2_macros.odb
 	$(call pnr_stage,flow/pins.tcl,1_3_pins)
 
-$(PNR_DIR)/1_4_pdn.odb: $(PNR_DIR)/1_3_pins.odb flow/pdn.tcl $(PNR_COMMON)
+$(PNR_DIR)/1_4_pdn.sha256: $(PNR_DIR)/1_3_pins.sha256 FORCE
+	$(call pnr_checksum,flow/pdn.tcl $(PNR_COMMON) $(PNR_DIR)/1_3_pins.sha256)
+
+$(PNR_DIR)/1_4_pdn.odb: $(PNR_DIR)/1_4_pdn.sha256 | $(PNR_DIR)/1_3_pins.odb
 	$(call pnr_stage,flow/pdn.tcl,1_4_pdn)
 
-$(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_4_pdn.odb flow/scan.tcl $(PNR_COMMON)
+$(PNR_DIR)/1_floorplan.sha256: $(PNR_DIR)/1_4_pdn.sha256 FORCE
+	$(call pnr_checksum,flow/scan.tcl $(PNR_COMMON) $(PNR_DIR)/1_4_pdn.sha256)
+
+$(PNR_DIR)/1_floorplan.odb: $(PNR_DIR)/1_floorplan.sha256 | $(PNR_DIR)/1_4_pdn.odb
 	$(call pnr_stage,flow/scan.tcl,1_5_scan,SCAN_STEP=replace)
 
 # Placement stages
-$(PNR_DIR)/2_1_global.odb: $(PNR_DIR)/1_floorplan.odb flow/global_place.tcl flow/timing.tcl $(SDC_FUNC) $(PNR_COMMON)
+$(PNR_DIR)/2_1_global.sha256: $(PNR_DIR)/1_floorplan.sha256 FORCE
+	$(call pnr_checksum,flow/global_place.tcl flow/timing.tcl $(SDC_FUNC) $(PNR_COMMON) $(PNR_DIR)/1_floorplan.sha256)
+
+$(PNR_DIR)/2_1_global.odb: $(PNR_DIR)/2_1_global.sha256 | $(PNR_DIR)/1_floorplan.odb
 	$(call pnr_stage,flow/global_place.tcl,2_1_global)
 
-$(PNR_DIR)/2_2_scan.odb $(PNR_DIR)/scan_chains.txt &: $(PNR_DIR)/2_1_global.odb flow/scan.tcl $(PNR_COMMON)
+$(PNR_DIR)/2_2_scan.sha256: $(PNR_DIR)/2_1_global.sha256 FORCE
+	$(call pnr_checksum,flow/scan.tcl $(PNR_COMMON) $(PNR_DIR)/2_1_global.sha256)
+
+$(PNR_DIR)/2_2_scan.odb $(PNR_DIR)/scan_chains.txt &: $(PNR_DIR)/2_2_scan.sha256 | $(PNR_DIR)/2_1_global.odb
 	$(call pnr_stage,flow/scan.tcl,2_2_scan,SCAN_STEP=stitch)
 
 $(PNR_DIR)/2_2_scan.checked: $(PNR_DIR)/2_2_scan.odb flow/ci_checks.tcl flow/timing.tcl $(SDC_FUNC) $(PNR_COMMON)
 	$(call pnr_stage,flow/ci_checks.tcl,2_2_checks)
 	grep -E 'PASS|FAIL|failed' $(PNR_DIR)/2_2_checks.log > $@
 
-$(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def $(PNR_DIR)/2_place.v &: $(PNR_DIR)/2_2_scan.odb flow/place.tcl flow/timing.tcl $(SDC_FUNC) $(PNR_COMMON)
+$(PNR_DIR)/2_place.sha256: $(PNR_DIR)/2_2_scan.sha256 FORCE
+	$(call pnr_checksum,flow/place.tcl flow/timing.tcl $(SDC_FUNC) $(PNR_COMMON) $(PNR_DIR)/2_2_scan.sha256)
+
+$(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def $(PNR_DIR)/2_place.v &: $(PNR_DIR)/2_place.sha256 | $(PNR_DIR)/2_2_scan.odb
 	$(call pnr_stage,flow/place.tcl,2_place)
 
 $(PNR_DIR)/placed.png: $(PNR_DIR)/2_place.def flow/image.tcl
@@ -103,16 +143,28 @@ final: $(PNR_DIR)/6_final.def $(PNR_DIR)/final.png
 
 gds: $(PNR_DIR)/6_final.gds
 
-$(PNR_DIR)/3_cts.odb: $(PNR_DIR)/2_place.odb flow/cts.tcl $(PNR_LATE)
+$(PNR_DIR)/3_cts.sha256: $(PNR_DIR)/2_place.sha256 FORCE
+	$(call pnr_checksum,flow/cts.tcl $(PNR_LATE) $(PNR_DIR)/2_place.sha256)
+
+$(PNR_DIR)/3_cts.odb: $(PNR_DIR)/3_cts.sha256 | $(PNR_DIR)/2_place.odb
 	$(call pnr_stage,flow/cts.tcl,3_cts)
 
-$(PNR_DIR)/4_groute.odb: $(PNR_DIR)/3_cts.odb flow/route.tcl $(PNR_LATE)
+$(PNR_DIR)/4_groute.sha256: $(PNR_DIR)/3_cts.sha256 FORCE
+	$(call pnr_checksum,flow/route.tcl $(PNR_LATE) $(PNR_DIR)/3_cts.sha256)
+
+$(PNR_DIR)/4_groute.odb: $(PNR_DIR)/4_groute.sha256 | $(PNR_DIR)/3_cts.odb
 	$(call pnr_stage,flow/route.tcl,4_groute,ROUTE_STEP=global)
 
-$(PNR_DIR)/5_route.odb: $(PNR_DIR)/4_groute.odb flow/route.tcl $(PNR_LATE)
+$(PNR_DIR)/5_route.sha256: $(PNR_DIR)/4_groute.sha256 FORCE
+	$(call pnr_checksum,flow/route.tcl $(PNR_LATE) $(PNR_DIR)/4_groute.sha256)
+
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_route.sha256 | $(PNR_DIR)/4_groute.odb
 	$(call pnr_stage,flow/route.tcl,5_route,ROUTE_STEP=detailed)
 
-$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v &: $(PNR_DIR)/5_route.odb flow/final.tcl $(PNR_LATE)
+$(PNR_DIR)/6_final.sha256: $(PNR_DIR)/5_route.sha256 FORCE
+	$(call pnr_checksum,flow/final.tcl $(PNR_LATE) $(PNR_DIR)/5_route.sha256)
+
+$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v &: $(PNR_DIR)/6_final.sha256 | $(PNR_DIR)/5_route.odb
 	$(call pnr_stage,flow/final.tcl,6_final)
 
 $(PNR_DIR)/final.png: $(PNR_DIR)/6_final.def flow/final_image.tcl
@@ -121,7 +173,10 @@ $(PNR_DIR)/final.png: $(PNR_DIR)/6_final.def flow/final_image.tcl
 
 # GDS merge: the DEF's wiring with the kit's cell layouts. The SRAMs have
 # no layout in the kit and stay empty cells.
-$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_final.def flow/gds.py
+$(PNR_DIR)/6_gds.sha256: $(PNR_DIR)/6_final.sha256 FORCE
+	$(call pnr_checksum,flow/gds.py $(PNR_DIR)/6_final.sha256)
+
+$(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_gds.sha256 | $(PNR_DIR)/6_final.def
 	klayout -zz -rd def_file=$(PNR_DIR)/6_final.def -rd top=txdpd -rd gds_file=$@ -r flow/gds.py > $(PNR_DIR)/6_gds.log 2>&1 \
 	    || { tail -n 20 $(PNR_DIR)/6_gds.log; exit 1; }
 
