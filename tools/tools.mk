@@ -49,14 +49,15 @@ endef
 
 # eqcheck refuses paths through the build link and inputs in its own folder, so each proof runs in the
 # real folder and reads copies one folder below.
-# $(1) folder, $(2) netlist, $(3) ports to take off, $(4) constants, $(5) RTL (the frozen RTL if empty)
+# $(1) folder, $(2) netlist, $(3) ports to take off, $(4) constants, $(5) RTL (the frozen RTL if empty),
+# $(6) synthesis folder whose inner stages serve as hints (the frozen RTL's if empty)
 define equiv_run
 	rm -rf $(1) && mkdir -p $(1)/in
 	$(SYNTH) ref --top txdpd $(addprefix --lib ,$(LIBS_SS) $(LIBS_MACRO)) $(addprefix --remove-port ,$(3)) \
 	    -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(or $(5),$(RTL_FILES)) > $(1)/ref.log 2>&1 \
 	    || { cat $(1)/ref.log; exit 1; }
 	$(if $(3),tclsh tools/drop_ports.tcl txdpd $(2) $(1)/in/net.v $(3),cp $(2) $(1)/in/net.v)
-	cp -r $(SYNTH_DIR)/stages $(1)/in/stages
+	cp -r $(or $(6),$(SYNTH_DIR))/stages $(1)/in/stages
 	$(call equiv_job,$(1),$(4))
 	(cd -P $(1) && exec $(EQUIV) --config job.yaml > eqcheck.out 2>&1); status=$$?; \
 	    if [ $$status -ne 0 ]; then tail -n 20 $(1)/eqcheck.out; echo "equivalence not proved (exit $$status)"; exit 1; fi
@@ -72,15 +73,29 @@ $(EQUIV_DIR)/place/verdict.txt: $(EQUIV_DIR)/place.sha256
 # ECO revision
 # Synthesis of the patched copy gives the netlist that the ECO revision's sign-off compares with, and
 # each ECO netlist is proved against the RTL with the changes made so far.
-$(ECO_DIR)/synth/txdpd.v: $(ECO_DIR)/src/patched tools/synth.tcl $(SDC_FUNC)
+$(ECO_DIR)/synth/inputs.sha256: $(ECO_DIR)/src/patched FORCE
+	$(call checksum,$(ECO_DIR)/src/rtl/*.v $(SDC_FUNC) tools/synth.tcl)
+
+$(ECO_DIR)/synth/txdpd.v: $(ECO_DIR)/synth/inputs.sha256
 	mkdir -p $(@D)
 	rm -rf $(@D)/stages
 	$(SYNTH) tools/synth.tcl $(@D) $(SDC_FUNC) $(THREADS) $(ECO_DIR)/src/rtl/*.v > $(@D)/synth.log 2>&1 \
 	    || { tail -n 30 $(@D)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-6]|PROOF-001' $(@D)/synth.log > $(@D)/summary.txt
 
-$(ECO_DIR)/equiv/floor/verdict.txt: $(ECO_DIR)/pnr/7_1_floor.v $(ECO_DIR)/src/patched
-	$(call equiv_run,$(ECO_DIR)/equiv/floor,$<,scan_out,{scan_en: 0},$(ECO_DIR)/src_a/rtl/*.v)
+# The first change alone is synthesized too, for the hints of its proof: the registers that it changes
+# are matched to the RTL through them.
+$(ECO_DIR)/synth_a/inputs.sha256: $(ECO_DIR)/src/patched FORCE
+	$(call checksum,$(ECO_DIR)/src_a/rtl/*.v $(SDC_FUNC) tools/synth.tcl)
 
-$(ECO_DIR)/equiv/clip/verdict.txt: $(ECO_DIR)/pnr/7_2_clip.v $(ECO_DIR)/src/patched
-	$(call equiv_run,$(ECO_DIR)/equiv/clip,$<,scan_out,{scan_en: 0},$(ECO_DIR)/src/rtl/*.v)
+$(ECO_DIR)/synth_a/txdpd.v: $(ECO_DIR)/synth_a/inputs.sha256
+	mkdir -p $(@D)
+	rm -rf $(@D)/stages
+	$(SYNTH) tools/synth.tcl $(@D) $(SDC_FUNC) $(THREADS) $(ECO_DIR)/src_a/rtl/*.v > $(@D)/synth.log 2>&1 \
+	    || { tail -n 30 $(@D)/synth.log; exit 1; }
+
+$(ECO_DIR)/equiv/floor/verdict.txt: $(ECO_DIR)/pnr/7_1_floor.v $(ECO_DIR)/synth_a/txdpd.v
+	$(call equiv_run,$(ECO_DIR)/equiv/floor,$<,scan_out,{scan_en: 0},$(ECO_DIR)/src_a/rtl/*.v,$(ECO_DIR)/synth_a)
+
+$(ECO_DIR)/equiv/clip/verdict.txt: $(ECO_DIR)/pnr/7_2_clip.v $(ECO_DIR)/synth/txdpd.v
+	$(call equiv_run,$(ECO_DIR)/equiv/clip,$<,scan_out,{scan_en: 0},$(ECO_DIR)/src/rtl/*.v,$(ECO_DIR)/synth)
