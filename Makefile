@@ -4,6 +4,7 @@ BUILD := build
 THREADS := 4
 
 SYNTH_DIR := $(BUILD)/synth
+ECO_DIR := $(BUILD)/eco
 EQUIV_DIR := $(BUILD)/equiv
 EQUIV_WALL_S := 3600
 
@@ -108,18 +109,37 @@ xcheck-bad:
 
 CLEAN_DIRS += $(SCAN_DIR) $(XCHECK_DIR)
 
-# Hand-off views of the routed block, one corner per session
-.PHONY: handoff
-handoff: $(BUILD)/pnr/handoff/txdpd_SS.lib $(BUILD)/pnr/handoff/txdpd_FF.lib
+# Hand-off views of a routed revision, one corner per session: $(1) layout folder
+define handoff_views
+$(1)/handoff.sha256: $(1)/6_final.sha256 FORCE
+	$$(call pnr_checksum,flow/handoff.tcl $(SDC_FUNC) $(SDC_SHIFT) $(1)/6_final.sha256)
 
-$(BUILD)/pnr/handoff/txdpd_%.lib: $(BUILD)/pnr/6_final.def flow/handoff.tcl $(SDC_FUNC)
-	$(call pnr_stage,flow/handoff.tcl,handoff_$*,VIEW_CORNER=$*)
+$(1)/handoff/txdpd_%.lib: $(1)/handoff.sha256 | $(1)/6_final.def
+	$$(call layout_stage,$(1),flow/handoff.tcl,handoff_$$*,VIEW_CORNER=$$*)
+
+$(1)/handoff/txdpd_shift.sdc: $(1)/handoff.sha256 | $(1)/6_final.def
+	$$(call layout_stage,$(1),flow/handoff.tcl,handoff_shift,VIEW_CORNER=shift SHIFT_SDC=$(SDC_SHIFT))
+
+$(1)/handoff/txdpd.gds: $(1)/6_final.gds
+	mkdir -p $$(@D)
+	cp $$< $$@
+endef
+
+HANDOFF_VIEWS = $(addprefix $(1)/handoff/,txdpd_SS.lib txdpd_FF.lib txdpd_shift.sdc txdpd.gds)
+
+.PHONY: handoff
+handoff: $(call HANDOFF_VIEWS,$(BUILD)/pnr)
+$(eval $(call handoff_views,$(BUILD)/pnr))
 
 # Sign-off of the whole block from a clean build: layout to GDS, the sign-off command, the own checks
 # and their bad cases. The sign-off figures are recorded in runs/signoff.csv.
 .PHONY: signoff signoff-own
-signoff: synth place cts route final gds handoff
-	signoff run signoff/txdpd.toml --record; status=$$?; $(MAKE) signoff-own || status=1; exit $$status
+signoff: synth place cts route final gds handoff eco-source $(ECO_DIR)/synth/txdpd.v eco-layout eco-handoff eco-equiv
+	signoff run signoff/txdpd.toml --record; status=$$?; \
+	    $(MAKE) signoff-own || status=1; \
+	    signoff run signoff/txdpd_eco.toml --record || status=1; \
+	    $(MAKE) eco-signoff-own || status=1; \
+	    exit $$status
 
 signoff-own: check-floorplan check-floorplan-bad reports reports-bad scan-sim scan-sim-bad xcheck xcheck-bad
 
@@ -129,3 +149,29 @@ doc-image: $(BUILD)/pnr/6_final.def flow/final_image.tcl
 	PNR_BUILD=$(BUILD)/pnr IMAGE_FILE=doc/images/layout.png IMAGE_WIDTH=720 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/final_image.tcl > $(BUILD)/pnr/doc_image.log 2>&1 \
 	    || { tail -n 20 $(BUILD)/pnr/doc_image.log; exit 1; }
+
+# ECO revision sources
+# The frozen RTL, bench, model and cases are copied under build/eco and patched there, in the order
+# of the late changes. src_a holds the RTL with the first change alone, for its own proof.
+ECO_PATCHES_RTL := eco/a_denominator_floor.patch eco/b_clip_flag.patch
+ECO_PATCHES_TEST := $(wildcard eco/tests.patch)
+ECO_COPIED := rtl tb model tests design.json
+
+.PHONY: eco-source
+eco-source: $(ECO_DIR)/src/patched
+
+$(ECO_DIR)/src.sha256: FORCE
+	$(call checksum,$(ECO_PATCHES_RTL) $(ECO_PATCHES_TEST) $(shell find $(filter-out design.json,$(ECO_COPIED)) -type f | sort) design.json)
+
+$(ECO_DIR)/src/patched: $(ECO_DIR)/src.sha256
+	rm -rf $(ECO_DIR)/src $(ECO_DIR)/src_a
+	mkdir -p $(ECO_DIR)/src $(ECO_DIR)/src_a
+	cp -r $(ECO_COPIED) $(ECO_DIR)/src/
+	cp -r rtl $(ECO_DIR)/src_a/
+	patch -s -p1 -d $(ECO_DIR)/src_a < eco/a_denominator_floor.patch
+	for patch in $(ECO_PATCHES_RTL) $(ECO_PATCHES_TEST); do patch -s -p1 -d $(ECO_DIR)/src < $$patch || exit 1; done
+	touch $@
+
+CLEAN_DIRS += $(ECO_DIR)
+
+include eco/eco.mk
