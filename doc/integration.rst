@@ -8,24 +8,33 @@ interface.rst, and spec.rst describes the function.
 Views
 -----
 
-``make handoff`` writes the views of the routed block into build/pnr/handoff/, from the final
-database that ``make final`` leaves, and ``make gds`` writes the merged layout.
+Two revisions are delivered. The base revision is the frozen RTL as routed by flow/. The ECO revision
+adds the denominator floor and the sticky clip flag to the routed base by the scripts in eco/, with the
+clock tree, the pins, their order and the outline unchanged, so the two are interchangeable in the
+floorplan of the chip. ``make handoff`` writes the views of the base into build/pnr/handoff/ and
+``make eco-handoff`` those of the ECO revision into build/eco/pnr/handoff/; ``make signoff`` builds
+both from a clean checkout and signs them off.
 
 ==================  =========================================================================
 View                Content
 ==================  =========================================================================
+txdpd.odb           routed database, with fill
+txdpd.def           routed layout in DEF
+txdpd.gds           the block's GDS; the SRAM macros are referenced by name and have no layout
 txdpd.lef           abstract: outline, pins on M4 and M5, obstructions of the used layers
 txdpd_SS.lib        timing model at SS, 0.63 V, 100 C, written with only that corner loaded
 txdpd_FF.lib        timing model at FF, written in a session of its own
 txdpd.v             final netlist, with scan chains and the cells of the clock tree
 txdpd.spef          parasitics of the routed block (the kit has one set of extraction rules)
-txdpd_func.sdc      the functional constraints as the timer resolved them after the clock tree
-6_final.gds         the block's GDS; the SRAM macros are referenced by name and have no layout
+txdpd_func.sdc      functional constraints as the timer resolved them after the clock tree
+txdpd_shift.sdc     scan-shift constraints, resolved the same way
 ==================  =========================================================================
 
 The timing models are written without the port driving cell, so the parent's own drivers and wires
-count once. The SRAM macros have typical views only, so every figure that rests on them is an
-estimate, and the constraints derate them by 10% where cells take 5%.
+count once. They carry the port budgets below as the block's own input and output arcs from clk. The
+SRAM macros have typical views only, so every figure that rests on them is an estimate, and the
+constraints derate them by 10% where cells take 5%. The ECO scripts (eco/) and the run records
+(runs/) belong to the hand-off, since the ECO revision is defined by them.
 
 Clocking
 --------
@@ -70,6 +79,13 @@ Test
 Scan shift runs with scan_en high and clk at 100 MHz through 16 chains between scan_in[i] and
 scan_out[i] on the north edge. build/pnr/scan_chains.txt lists each chain's flops in shift order. The
 kit's scan flops have an inverting output, so each chain passes data true or inverted by its number of
-inversions, which the chain list and tests/scan/ give. The clock gates take scan_en as their test
+inversions, which the chain list and tests/scan/ give. The ECO revision's list is
+build/eco/pnr/scan_chains.txt: its chain 7 holds the clip flag and is one flop longer (429). The clock gates take scan_en as their test
 enable and are open during shift. The first stage of the reset synchronizer is the only register
 outside the chains.
+
+The parent must drive scan_en, scan_in[15:0] and clk for test, and read scan_out[15:0]. Each of them
+meets one port buffer inside the block. scan_en feeds a buffer tree of its own (one root buffer, then
+leaves of at most 24 loads) and is timed in shift mode from the pin to every scan multiplexer and
+clock-gate test enable with the tester's budget of 3 ns, so the capture cycle after shift and the last
+shift after capture are both covered. In functional mode scan_en must be held low.

@@ -135,7 +135,7 @@ Bit   Name        Meaning
 11    STALE       sticky: an ESTIMATE request named a stale set and was ignored
 12    CMD_ERR     sticky: a command word had an unknown opcode or memory
 13    ABORTED     sticky: a firmware write or swap aborted a capture or a block
-15    CLIP        reserved, reads 0
+15    CLIP        sticky: a valid sample was clipped on either rail (ECO revision; 0 in the base)
 ====  ==========  ==============================================================================
 
 A sticky bit is set by its event and cleared when a STATUS word is put on the stream. An event in the

@@ -315,21 +315,38 @@ rests on them is an estimate.
 Late changes
 ------------
 
-Two changes are planned after netlist freeze. Each is a script on the routed database, proved equal to
-the changed RTL, with the clock tree frozen and at most 2% of the instances moved. New flops join an
-existing clock leaf and an existing scan chain.
+Two changes follow netlist freeze. Together they make the ECO revision, which is built as scripts on
+the routed database of the base (eco/), with the clock tree frozen and at most 2% of the instances
+moved. Each change is also a patch of the RTL in eco/, which make applies to a copy under build/eco,
+and each ECO netlist is proved equal to the frozen RTL with the changes made up to it. The base
+revision has neither change.
 
 Denominator floor. The reciprocal unit takes max(d, FLOOR) in place of d, as a signed comparison, with
 FLOOR = 0.25 (2^16 in Q14.18). The floor is selected when d is negative or when bits 30:16 of d are all
 zero, so negative, zero and small positive denominators are all caught. It sits between the d register
-and the normalizer, so the base revision keeps at least 250 ps of slack on that stage. A negative DELTA
-makes the covariance negative definite, which gives a test the denominators it needs.
+and the first stage of the reciprocal (complement and zero test), so the base keeps slack on that
+stage for it. A negative DELTA makes the covariance negative definite, which gives a test the
+denominators it needs.
 
-Sticky clip flag. STATUS bit 15 (CLIP) is set when the output saturator clips either rail of a sample,
-and cleared like the other sticky bits when STATUS is read. It reads 0 in the base revision.
+In the layout the floor is built from new cells. Every pin of the first stage that reads a copy of a
+bit of d (the register output or one of its buffered or inverted copies) is moved to a floored copy of
+the same bit and polarity, one gate each, so the register, its hold path and the scan chain keep the
+raw value. A compare of four AND gates, an inverter and two select gates drives them through six
+buffers.
+
+Sticky clip flag. STATUS bit 15 (CLIP) is set when the output saturator clips either rail of a valid
+sample, and cleared like the other sticky bits when a STATUS word is put on the status stream. A clip
+in the cycle of that read sets it again. Reset clears it, and it reads 0 in the base revision.
+
+Synthesis removed the saturator's unused clip output from the base netlist, so the flag takes each
+rail's clip from the two select nets that every low output bit of the rail reads. The flag is one scan
+flop on the nearest ungated clock leaf, placed in scan chain 7 (428 flops in the base, 429 in the ECO
+revision), with 17 gates for the clip, the read of STATUS and the OR into bit 15 of the status
+register.
 
 ECO room. About 10% of free area is left near u_recip, u_sat and the readback engine, and groups of
-spare gates (no spare flops) are scattered over the core.
+spare gates (no spare flops) are scattered over the core. The changes above use new cells in those
+rooms and leave the spare gates for later metal-only fixes.
 
 RTL freeze
 ----------
