@@ -141,6 +141,13 @@ Bit   Name        Meaning
 A sticky bit is set by its event and cleared when a STATUS word is put on the stream. An event in the
 cycle of the read sets the bit again after the clear, so it is never lost.
 
+CLIP (ECO revision). A sample clips when its filter sum leaves -32768 to +32767 on either rail, so a
+sum of exactly +32767 or -32768 is no clip, and bubbles and command slots never set the bit. A clip
+counts in the cycle its sample is in the saturator, one cycle before the sample is on tx_out_data, and
+a STATUS read counts in the cycle before its word is on status_data. A sample that leaves on TX out one
+cycle after a STATUS word therefore clipped in the cycle of that read: the word returns the old flag,
+and the next read returns CLIP set. Reset clears the bit. In the base revision it always reads 0.
+
 Manual capture and estimation
 -----------------------------
 
