@@ -143,6 +143,11 @@ signoff: synth place cts route final gds handoff eco-source $(ECO_DIR)/synth/txd
 
 signoff-own: check-floorplan check-floorplan-bad reports reports-bad scan-sim scan-sim-bad xcheck xcheck-bad
 
+# Slack and slew of the scan enable in shift mode, for the run records (sign-off judges both)
+.PHONY: scan-enable-report
+scan-enable-report: $(BUILD)/pnr/6_final.def
+	PNR_BUILD=$(BUILD)/pnr $(PNR) scripts/scan_enable_report.tcl 2>&1 | grep '^scan_en' | tee $(BUILD)/pnr/reports/scan_enable.txt
+
 # The picture of the routed layout in the README, made from the final DEF
 .PHONY: doc-image
 doc-image: $(BUILD)/pnr/6_final.def flow/final_image.tcl
@@ -175,3 +180,37 @@ $(ECO_DIR)/src/patched: $(ECO_DIR)/src.sha256
 CLEAN_DIRS += $(ECO_DIR)
 
 include eco/eco.mk
+
+# Sampled DRC windows and congestion picture
+# Each sign-off DRC run checks a draw of windows; drc-windows reports their union and fails on a
+# failing, stale or unreadable run. For the ECO revision:
+#   make drc-windows DRC_CONFIG=signoff/txdpd_eco.toml DRC_RUNS='build/drc/eco_*'
+PYTHON_EXE ?= python3
+DRC_CONFIG ?= signoff/txdpd.toml
+DRC_RUNS ?= $(BUILD)/drc/default $(BUILD)/drc/seed_*
+CONGESTION_DIR := $(BUILD)/congestion
+
+.PHONY: drc-windows doc-congestion
+drc-windows:
+	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_CONFIG) $(foreach pattern,$(DRC_RUNS),'$(pattern)')
+
+# The picture reads the routed DEF as it stands and never rebuilds the layout.
+doc-congestion: flow/congestion_image.tcl
+	@test -f $(BUILD)/pnr/6_final.def || { echo "no $(BUILD)/pnr/6_final.def"; exit 1; }
+	@mkdir -p $(CONGESTION_DIR)
+	PNR_BUILD=$(BUILD)/pnr PNR_THREADS=$(THREADS) CONGESTION_DIR=$(CONGESTION_DIR) \
+	    IMAGE_FILE=doc/images/congestion.png IMAGE_WIDTH=720 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/congestion_image.tcl > $(CONGESTION_DIR)/congestion.log 2>&1 \
+	    || { tail -n 20 $(CONGESTION_DIR)/congestion.log; exit 1; }
+
+# Mutant survivors
+# The survivor of coef.v:76 is proved unobservable, and a sibling mutant that shows is refused by the
+# same proof.
+MUTANT_DIR := $(BUILD)/mutant_proof
+
+.PHONY: mutant-proof
+mutant-proof:
+	THREADS=$(THREADS) bash tools/mutant_proof.sh coef 102 $(MUTANT_DIR) equivalent
+	THREADS=$(THREADS) bash tools/mutant_proof.sh coef coef_valid $(MUTANT_DIR) different
+
+CLEAN_DIRS += $(MUTANT_DIR)

@@ -50,6 +50,7 @@
       "+test=reset",
       "+test=ownership",
       "+test=silent",
+      "+test=restart",
       "+test=case +case=rounding",
       "+test=case +case=estimate",
       "+test=case +case=estimate_overflow",

@@ -2468,6 +2468,79 @@ module txdpd_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // restart: a reset that meets a dirty tap line, and a block abandoned early in its first update
+
+  // A full-scale sample is the last one into the taps before a reset of minimum length. The first
+  // sample after it is zero, so under a set of tap-1 terms its output is 0 only if the reset cleared
+  // every rail of the history.
+  task automatic restart_taps();
+    int seen;
+
+    fill_samples = 1'b0;
+    gen_mode = GEN_FULL;
+    samples(20);
+    send_sample(32'h7fff_7fff);
+    fill_n(LATENCY + 4);
+    do_reset(16);
+
+    fw_identity();
+    fw_re[4] = 6000;
+    fw_im[4] = -2000;
+    fw_re[5] = 8000;
+    fw_im[5] = 3000;
+    fw_re[6] = -1000;
+    fw_im[6] = 1500;
+    fw_re[7] = 2000;
+    fw_im[7] = -500;
+    fw_write_all(0);
+    fw_swap();
+    fill_n(20);
+
+    seen = checked;
+    send_sample(32'h0000_0000);
+    send_sample(32'h0100_ff00);
+    fill_n(LATENCY + 4);
+    if (checked != seen + 2) fail($sformatf("restart: %0d of the first 2 samples after reset checked", checked - seen));
+  endtask
+
+  // The SWAP comes 70 cycles after ESTIMATE, inside the first update and ahead of its first
+  // covariance write-back at cycle 86, so the abandoned block leaves UPD_CYCLES at 0.
+  task automatic restart_abort();
+    longint n_first;
+    longint est;
+    int value;
+
+    fill_samples = 1'b1;
+    gen_mode = GEN_AMP;
+    gen_amp = 4000;
+    lb_mode = LB_TAG;
+    set_lb_delay(5);
+    manual_capture(0, n_first);
+    read_status(value);
+    if (!bit_of(value, ST_FRESH_A)) fail($sformatf("restart: STATUS %04h after a capture", value));
+
+    command_at(cmd_write(REG_CTRL, 4), est);
+    until_edge(est + 70);
+    fw_swap();
+    samples(20);
+    read_status(value);
+    if (!bit_of(value, ST_ABORTED) || bit_of(value, ST_ESTIMATING) || bit_of(value, ST_HOLD))
+      fail($sformatf("restart: STATUS %04h after a SWAP in the first update", value));
+    expect_reg(REG_UPD_CYCLES, 0);
+    expect_reg(REG_UPD_INTERVAL, 0);
+    expect_reg(REG_BLOCKS, 0);
+    samples(50);
+  endtask
+
+  task automatic test_restart();
+    max_edges = 20000;
+    first_reset();
+    read_cap();
+    restart_taps();
+    restart_abort();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // case: replay of a generated case from tests/cases
 
   bit tag_poll [TAGS];
@@ -2690,6 +2763,7 @@ module txdpd_tb;
       "reset":     test_reset();
       "ownership": test_ownership();
       "silent":    test_silent();
+      "restart":   test_restart();
       "case":      test_case();
       default:     fail($sformatf("unknown test %s", test_name));
     endcase

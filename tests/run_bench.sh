@@ -13,11 +13,11 @@ cd "$root" || exit 1
 
 runs=("$@")
 if [ ${#runs[@]} -eq 0 ]; then
-  runs=("+test=workload" "+test=forward" "+test=readback" "+test=reset" "+test=ownership" "+test=silent")
+  runs=("+test=workload" "+test=forward" "+test=readback" "+test=reset" "+test=ownership" "+test=silent" "+test=restart")
   for folder in tests/cases/*/; do
     [ -f "$folder/stim.hex" ] && runs+=("+test=case +case=$(basename "$folder")")
   done
-  if [ ${#runs[@]} -eq 6 ]; then
+  if [ ${#runs[@]} -eq 7 ]; then
     echo "no generated cases in tests/cases"
     echo "0 passed, 1 failed"
     exit 1
