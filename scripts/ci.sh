@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Landing checks: specification lock, RTL bench, flow through global placement, equivalence, early sign-off
+# Landing checks: specification lock, RTL bench, flow through global placement, equivalence, early sign-off,
+# and the same function and early checks for the ECO revision
 set -u
 cd "$(dirname "$0")/.."
 
@@ -42,6 +43,12 @@ step place-global make ci-place
 step floorplan-bad-case make check-floorplan-bad
 step equivalence make equiv-place PLACED_NETLIST=build/pnr/2_2_scan.v
 step signoff-early verdict build/ci/early.log signoff run signoff/txdpd.toml --early build/pnr/2_2_scan.def
+
+# ECO revision: the patched copy, its bench, mutants and coverage, and its synthesized netlist
+step eco-source make eco-source
+step eco-signoff-function verdict build/ci/eco_function.log signoff run signoff/txdpd_eco.toml --only "${SIGNOFF_ONLY:-lock,design,bench,mutants,coverage}"
+step eco-synthesis make build/eco/synth/txdpd.v
+step eco-signoff-early verdict build/ci/eco_early.log signoff run signoff/txdpd_eco.toml --early build/eco/synth/txdpd.v
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
