@@ -131,14 +131,19 @@ HANDOFF_VIEWS = $(addprefix $(1)/handoff/,txdpd_SS.lib txdpd_FF.lib txdpd_shift.
 handoff: $(call HANDOFF_VIEWS,$(BUILD)/pnr)
 $(eval $(call handoff_views,$(BUILD)/pnr))
 
-# Sign-off of the whole block from a clean build: layout to GDS, the sign-off command, the own checks
-# and their bad cases. The sign-off figures are recorded in runs/signoff.csv.
+# Sign-off of both revisions from a clean build: the base's layout to GDS, the ECO revision on it, the
+# sign-off command on each, the own checks on each layout and their bad cases. The sign-off figures
+# are recorded in runs/signoff.csv.
 .PHONY: signoff signoff-own
+# RELEASE=1 applies the release bars to both revisions as well.
+SIGNOFF_FLAGS := --record $(if $(RELEASE),--release)
+
 signoff: synth place cts route final gds handoff eco-source $(ECO_DIR)/synth/txdpd.v eco-layout eco-handoff eco-equiv
-	signoff run signoff/txdpd.toml --record; status=$$?; \
+	signoff run signoff/txdpd.toml $(SIGNOFF_FLAGS); status=$$?; \
 	    $(MAKE) signoff-own || status=1; \
-	    signoff run signoff/txdpd_eco.toml --record || status=1; \
+	    signoff run signoff/txdpd_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	    $(MAKE) eco-signoff-own || status=1; \
+	    $(MAKE) eco-paths scan-enable-report || status=1; \
 	    exit $$status
 
 signoff-own: check-floorplan check-floorplan-bad reports reports-bad scan-sim scan-sim-bad xcheck xcheck-bad

@@ -68,3 +68,12 @@ eco-xcheck: $(ECO_PNR)/6_final.v $(ECO_DIR)/src/patched
 	bash tools/xcheck.sh netlist $(ECO_PNR)/6_final.v $(ECO_DIR)/xcheck
 
 eco-signoff-own: eco-check-floorplan eco-reports eco-scan-sim eco-xcheck
+
+# Slack at the changed paths, before (base) and after (ECO revision), for the run records
+.PHONY: eco-paths
+eco-paths: $(PNR_DIR)/6_final.def $(ECO_PNR)/6_final.def
+	PNR_BUILD=$(PNR_DIR) PATHS_REPORT=$(PNR_DIR)/reports/eco_paths.txt $(PNR) eco/paths.tcl > $(PNR_DIR)/eco_paths.log 2>&1 \
+	    || { tail -n 20 $(PNR_DIR)/eco_paths.log; exit 1; }
+	PNR_BUILD=$(ECO_PNR) PATHS_REPORT=$(ECO_PNR)/reports/eco_paths.txt $(PNR) eco/paths.tcl > $(ECO_PNR)/eco_paths.log 2>&1 \
+	    || { tail -n 20 $(ECO_PNR)/eco_paths.log; exit 1; }
+	@echo "base:"; cat $(PNR_DIR)/reports/eco_paths.txt; echo "ECO revision:"; cat $(ECO_PNR)/reports/eco_paths.txt
