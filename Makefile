@@ -135,15 +135,20 @@ $(eval $(call handoff_views,$(BUILD)/pnr))
 # sign-off command on each, the own checks on each layout and their bad cases. The sign-off figures
 # are recorded in runs/signoff.csv.
 .PHONY: signoff signoff-own
-# RELEASE=1 applies the release bars to both revisions as well.
-SIGNOFF_FLAGS := --record $(if $(RELEASE),--release)
-
 signoff: synth place cts route final gds handoff eco-source $(ECO_DIR)/synth/txdpd.v eco-layout eco-handoff eco-equiv
-	signoff run signoff/txdpd.toml $(SIGNOFF_FLAGS); status=$$?; \
+	signoff run signoff/txdpd.toml --record; status=$$?; \
 	    $(MAKE) signoff-own || status=1; \
-	    signoff run signoff/txdpd_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	    signoff run signoff/txdpd_eco.toml --record || status=1; \
 	    $(MAKE) eco-signoff-own || status=1; \
 	    $(MAKE) eco-paths scan-enable-report || status=1; \
+	    exit $$status
+
+# The release bars on both revisions, after a make signoff whose figures are recorded: a release run
+# compares its figures with the record and cannot write it.
+.PHONY: release
+release:
+	signoff run signoff/txdpd.toml --release; status=$$?; \
+	    signoff run signoff/txdpd_eco.toml --release || status=1; \
 	    exit $$status
 
 signoff-own: check-floorplan check-floorplan-bad reports reports-bad scan-sim scan-sim-bad xcheck xcheck-bad
