@@ -1,0 +1,224 @@
+#!/usr/bin/env python3
+"""Union of the DRC windows that the sign-off's sampled runs have checked."""
+
+import argparse
+import glob
+import hashlib
+import json
+import math
+import multiprocessing
+import os
+import re
+import sys
+import tomllib
+
+import klayout.db as db
+
+WINDOW_UM = 10.0
+WORKERS = 4
+CUT_LAYERS = {(18, 0), (21, 0), (25, 0), (35, 0), (45, 0), (55, 0), (65, 0), (75, 0), (85, 0), (95, 0)}
+WINDOW_NOTE = re.compile(r"the deck ran on (\d+) of the die's (\d+) windows")
+PASSING_VERDICTS = {"PASS", "PARTIAL", "OPEN"}
+
+
+class Unreadable(Exception):
+    pass
+
+
+def project_path(path):
+    return os.path.expandvars(path)
+
+
+def die_size(def_path):
+    units = None
+    with open(def_path) as stream:
+        for line in stream:
+            match = re.match(r"\s*UNITS DISTANCE MICRONS (\d+)", line)
+            if match:
+                units = int(match.group(1))
+            match = re.match(r"\s*DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", line)
+            if match:
+                if units is None:
+                    raise Unreadable(f"{def_path}: DIEAREA before UNITS")
+                x0, y0, x1, y1 = (int(value) / units for value in match.groups())
+                return x1 - x0, y1 - y0
+            if line.startswith("COMPONENTS"):
+                break
+    raise Unreadable(f"{def_path}: no DIEAREA")
+
+
+def file_hash(path):
+    digest = hashlib.sha256()
+    with open(path, "rb") as stream:
+        for block in iter(lambda: stream.read(1 << 20), b""):
+            digest.update(block)
+    return digest.hexdigest()
+
+
+# Window of a clip
+# The sign-off names no window in its reports, so each clip is placed by its via and contact cuts.
+# Cells and wires that reach into a window are kept whole, so a few cuts spill into the neighbours;
+# the window is the tile that holds most of them.
+def window_of(gds_path, grid):
+    columns, rows, pitch_x, pitch_y = grid
+    options = db.LoadLayoutOptions()
+    options.layer_map = db.LayerMap()
+    for number, (layer, datatype) in enumerate(sorted(CUT_LAYERS)):
+        options.layer_map.map(db.LayerInfo(layer, datatype), number)
+    options.create_other_layers = False
+    layout = db.Layout()
+    try:
+        layout.read(gds_path, options)
+    except RuntimeError as error:
+        raise Unreadable(f"{gds_path}: {error}")
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        raise Unreadable(f"{gds_path}: {len(tops)} top cells")
+    counts = {}
+    for layer in layout.layer_indexes():
+        shapes = tops[0].begin_shapes_rec(layer)
+        while not shapes.at_end():
+            box = shapes.shape().bbox().transformed(shapes.trans())
+            column = int((box.center().x * layout.dbu) // pitch_x)
+            row = int((box.center().y * layout.dbu) // pitch_y)
+            if 0 <= column < columns and 0 <= row < rows:
+                counts[row * columns + column] = counts.get(row * columns + column, 0) + 1
+            shapes.next()
+    total = sum(counts.values())
+    if total == 0:
+        raise Unreadable(f"{gds_path}: no cut shapes to place the window by")
+    window, most = max(counts.items(), key=lambda item: item[1])
+    if most * 2 <= total:
+        raise Unreadable(f"{gds_path}: no tile holds most cuts ({most} of {total} in window {window})")
+    return window
+
+
+def draw_label(folder):
+    name = os.path.basename(os.path.normpath(folder))
+    match = re.search(r"(\d+)$", name)
+    return name, (0, int(match.group(1))) if match else (-1, name)
+
+
+def read_run(folder, gds_path, gds_hash, grid, window_count):
+    report_path = os.path.join(folder, "report.json")
+    try:
+        with open(report_path) as stream:
+            report = json.load(stream)
+    except (OSError, ValueError) as error:
+        raise Unreadable(f"{report_path}: {error}")
+    drc = report.get("checks", {}).get("drc")
+    if not isinstance(drc, dict):
+        raise Unreadable(f"{report_path}: no drc check")
+
+    run_hash = report.get("inputs", {}).get(gds_path)
+    if run_hash is None:
+        raise Unreadable(f"{report_path}: {gds_path} is not among the run's inputs")
+
+    drawn = None
+    for note in drc.get("notes", []):
+        match = WINDOW_NOTE.search(note)
+        if match:
+            drawn, total = int(match.group(1)), int(match.group(2))
+            if total != window_count:
+                raise Unreadable(f"{report_path}: {total} windows in the die, {window_count} expected")
+    if drawn is None:
+        raise Unreadable(f"{report_path}: no note of the windows drawn")
+
+    clips = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
+    if len(clips) != drawn:
+        raise Unreadable(f"{folder}: {len(clips)} window clips, the report says {drawn}")
+    with multiprocessing.Pool(WORKERS) as pool:
+        windows = pool.starmap(window_of, [(clip, grid) for clip in clips])
+    if len(set(windows)) != len(windows):
+        raise Unreadable(f"{folder}: two clips fall in one window")
+
+    figures = drc.get("figures", {})
+    violations = figures.get("drc_violations", {}).get("value")
+    stock = figures.get("drc_stock_markers", {}).get("value")
+    return {
+        "verdict": report.get("verdict"),
+        "status": drc.get("status"),
+        "violations": violations,
+        "stock": stock,
+        "current": run_hash == gds_hash,
+        "windows": sorted(windows),
+    }
+
+
+def ranges(values):
+    spans = []
+    for value in values:
+        if spans and value == spans[-1][1] + 1:
+            spans[-1][1] = value
+        else:
+            spans.append([value, value])
+    return ",".join(str(a) if a == b else f"{a}-{b}" for a, b in spans)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("config", help="sign-off configuration, for the GDS and DEF")
+    parser.add_argument("runs", nargs="+", help="run folders or glob patterns")
+    parser.add_argument("--windows", action="store_true", help="print each draw's windows")
+    arguments = parser.parse_args()
+
+    failures = []
+    try:
+        with open(arguments.config, "rb") as stream:
+            files = tomllib.load(stream)["files"]
+        gds_path, def_path = files["gds"], files["def"]
+        width, height = die_size(project_path(def_path))
+        gds_hash = file_hash(project_path(gds_path))
+    except (OSError, KeyError, tomllib.TOMLDecodeError, Unreadable) as error:
+        print(f"FAIL cannot read the layout of {arguments.config}: {error}")
+        return 1
+
+    columns, rows = math.ceil(width / WINDOW_UM), math.ceil(height / WINDOW_UM)
+    grid = (columns, rows, width / columns, height / rows)
+    window_count = columns * rows
+
+    folders = []
+    for pattern in arguments.runs:
+        matches = sorted(glob.glob(pattern))
+        if not matches:
+            failures.append(f"no run folder matches {pattern}")
+        folders += [match for match in matches if match not in folders]
+    folders.sort(key=lambda folder: draw_label(folder)[1])
+
+    # Draws
+    union = set()
+    print(f"{'draw':<12} {'verdict':<8} {'drc':<5} {'markers':>7} {'stock':>7} {'windows':>7} {'new':>4} {'union':>5}")
+    for folder in folders:
+        name = draw_label(folder)[0]
+        try:
+            run = read_run(folder, gds_path, gds_hash, grid, window_count)
+        except Unreadable as error:
+            failures.append(str(error))
+            print(f"{name:<12} unreadable")
+            continue
+        new = set(run["windows"]) - union
+        union |= new
+        print(f"{name:<12} {run['verdict']!s:<8} {run['status']!s:<5} {run['violations']!s:>7} "
+              f"{run['stock']!s:>7} {len(run['windows']):>7} {len(new):>4} {len(union):>5}")
+        if arguments.windows:
+            print(f"    {ranges(run['windows'])}")
+        if not run["current"]:
+            failures.append(f"{folder}: run on another {gds_path} than the current one")
+        if run["verdict"] not in PASSING_VERDICTS or run["status"] != "pass":
+            failures.append(f"{folder}: verdict {run['verdict']}, drc {run['status']}")
+        if run["violations"] is None:
+            failures.append(f"{folder}: no drc_violations figure")
+
+    # Union
+    missing = sorted(set(range(window_count)) - union)
+    print(f"union: {len(union)} of {window_count} windows ({columns} x {rows} of "
+          f"{grid[2]:.3f} x {grid[3]:.3f} um, numbered by rows from the south-west)")
+    if missing:
+        print(f"not drawn: {ranges(missing)}")
+    for failure in failures:
+        print(f"FAIL {failure}")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
