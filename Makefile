@@ -192,17 +192,24 @@ CLEAN_DIRS += $(ECO_DIR)
 include eco/eco.mk
 
 # Sampled DRC windows and congestion picture
-# Each sign-off DRC run checks a draw of windows; drc-windows reports their union and fails on a
-# failing, stale or unreadable run. For the ECO revision:
-#   make drc-windows DRC_CONFIG=signoff/txdpd_eco.toml DRC_RUNS='build/drc/eco_*'
+# Each sign-off DRC run checks a draw of windows: the full run the default draw, and
+#   signoff run signoff/txdpd.toml --only drc --seed N --out build/drc/seed_N
+# the others. drc-windows reports their union and fails on a failing, stale or unreadable run.
 PYTHON_EXE ?= python3
 DRC_CONFIG ?= signoff/txdpd.toml
-DRC_RUNS ?= $(BUILD)/drc/default $(BUILD)/drc/seed_*
+DRC_RUNS ?= $(BUILD)/signoff/txdpd $(BUILD)/drc/seed_*
 CONGESTION_DIR := $(BUILD)/congestion
 
 .PHONY: drc-windows doc-congestion
 drc-windows:
 	$(PYTHON_EXE) scripts/drc_windows.py $(DRC_CONFIG) $(foreach pattern,$(DRC_RUNS),'$(pattern)')
+
+# The ECO revision's draws, with the base's draws counted for the windows that the ECOs left alone
+ECO_DRC_RUNS ?= $(BUILD)/signoff/txdpd_eco $(BUILD)/drc/eco_seed_*
+.PHONY: drc-windows-eco
+drc-windows-eco:
+	$(PYTHON_EXE) scripts/drc_windows.py signoff/txdpd_eco.toml $(foreach pattern,$(ECO_DRC_RUNS),'$(pattern)') \
+	    --changed-from signoff/txdpd.toml --base-runs $(foreach pattern,$(DRC_RUNS),'$(pattern)')
 
 # The picture reads the routed DEF as it stands and never rebuilds the layout.
 doc-congestion: flow/congestion_image.tcl

@@ -93,6 +93,58 @@ def window_of(gds_path, grid):
     return window
 
 
+# Windows where two layouts differ
+# Each instance and shape of the top cell is compared by cell, layer and coordinates. A window counts
+# as changed where a differing item reaches into it, as a clip keeps whole every shape that does.
+def top_items(gds_path):
+    layout = db.Layout()
+    try:
+        layout.read(gds_path)
+    except RuntimeError as error:
+        raise Unreadable(f"{gds_path}: {error}")
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        raise Unreadable(f"{gds_path}: {len(tops)} top cells")
+    top = tops[0]
+    items = {}
+    for instance in top.each_inst():
+        key = ("inst", layout.cell(instance.cell_index).name, str(instance.cplx_trans), instance.size())
+        items.setdefault(key, [instance.bbox(), 0])[1] += 1
+    for layer in layout.layer_indexes():
+        info = str(layout.get_info(layer))
+        for shape in top.shapes(layer).each():
+            key = ("shape", info, str(shape))
+            items.setdefault(key, [shape.bbox(), 0])[1] += 1
+    if not items:
+        raise Unreadable(f"{gds_path}: empty top cell")
+    return layout.dbu, items
+
+
+def changed_windows(gds_path, base_gds_path, grid):
+    columns, rows, pitch_x, pitch_y = grid
+    dbu, items = top_items(gds_path)
+    base_dbu, base_items = top_items(base_gds_path)
+    if dbu != base_dbu:
+        raise Unreadable(f"{gds_path} and {base_gds_path} differ in database unit")
+    windows = set()
+    differing = 0
+    for key in set(items) | set(base_items):
+        count = items.get(key, [None, 0])[1]
+        base_count = base_items.get(key, [None, 0])[1]
+        if count == base_count:
+            continue
+        differing += 1
+        box = (items.get(key) or base_items.get(key))[0]
+        first_column = max(0, int((box.left * dbu) // pitch_x))
+        last_column = min(columns - 1, int((box.right * dbu) // pitch_x))
+        first_row = max(0, int((box.bottom * dbu) // pitch_y))
+        last_row = min(rows - 1, int((box.top * dbu) // pitch_y))
+        for row in range(first_row, last_row + 1):
+            for column in range(first_column, last_column + 1):
+                windows.add(row * columns + column)
+    return differing, windows
+
+
 def draw_label(folder):
     name = os.path.basename(os.path.normpath(folder))
     match = re.search(r"(\d+)$", name)
@@ -155,37 +207,23 @@ def ranges(values):
     return ",".join(str(a) if a == b else f"{a}-{b}" for a, b in spans)
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("config", help="sign-off configuration, for the GDS and DEF")
-    parser.add_argument("runs", nargs="+", help="run folders or glob patterns")
-    parser.add_argument("--windows", action="store_true", help="print each draw's windows")
-    arguments = parser.parse_args()
+def layout_of(config):
+    with open(config, "rb") as stream:
+        files = tomllib.load(stream)["files"]
+    gds_path, def_path = files["gds"], files["def"]
+    width, height = die_size(project_path(def_path))
+    return gds_path, file_hash(project_path(gds_path)), (width, height)
 
-    failures = []
-    try:
-        with open(arguments.config, "rb") as stream:
-            files = tomllib.load(stream)["files"]
-        gds_path, def_path = files["gds"], files["def"]
-        width, height = die_size(project_path(def_path))
-        gds_hash = file_hash(project_path(gds_path))
-    except (OSError, KeyError, tomllib.TOMLDecodeError, Unreadable) as error:
-        print(f"FAIL cannot read the layout of {arguments.config}: {error}")
-        return 1
 
-    columns, rows = math.ceil(width / WINDOW_UM), math.ceil(height / WINDOW_UM)
-    grid = (columns, rows, width / columns, height / rows)
-    window_count = columns * rows
-
+def draws(patterns, gds_path, gds_hash, grid, window_count, failures, print_windows):
     folders = []
-    for pattern in arguments.runs:
+    for pattern in patterns:
         matches = sorted(glob.glob(pattern))
         if not matches:
             failures.append(f"no run folder matches {pattern}")
         folders += [match for match in matches if match not in folders]
     folders.sort(key=lambda folder: draw_label(folder)[1])
 
-    # Draws
     union = set()
     print(f"{'draw':<12} {'verdict':<8} {'drc':<5} {'markers':>7} {'stock':>7} {'windows':>7} {'new':>4} {'union':>5}")
     for folder in folders:
@@ -200,7 +238,7 @@ def main():
         union |= new
         print(f"{name:<12} {run['verdict']!s:<8} {run['status']!s:<5} {run['violations']!s:>7} "
               f"{run['stock']!s:>7} {len(run['windows']):>7} {len(new):>4} {len(union):>5}")
-        if arguments.windows:
+        if print_windows:
             print(f"    {ranges(run['windows'])}")
         if not run["current"]:
             failures.append(f"{folder}: run on another {gds_path} than the current one")
@@ -208,13 +246,69 @@ def main():
             failures.append(f"{folder}: verdict {run['verdict']}, drc {run['status']}")
         if run["violations"] is None:
             failures.append(f"{folder}: no drc_violations figure")
+    return union
 
-    # Union
-    missing = sorted(set(range(window_count)) - union)
-    print(f"union: {len(union)} of {window_count} windows ({columns} x {rows} of "
-          f"{grid[2]:.3f} x {grid[3]:.3f} um, numbered by rows from the south-west)")
-    if missing:
-        print(f"not drawn: {ranges(missing)}")
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("config", help="sign-off configuration, for the GDS and DEF")
+    parser.add_argument("runs", nargs="+", help="run folders or glob patterns")
+    parser.add_argument("--windows", action="store_true", help="print each draw's windows")
+    parser.add_argument("--changed-from", metavar="CONFIG",
+                        help="configuration of the layout this one was changed from")
+    parser.add_argument("--base-runs", nargs="+", default=[], metavar="RUN",
+                        help="draws of that layout, counted for the windows the change left alone")
+    arguments = parser.parse_args()
+
+    failures = []
+    try:
+        gds_path, gds_hash, (width, height) = layout_of(arguments.config)
+        if arguments.changed_from:
+            base_gds_path, base_gds_hash, base_size = layout_of(arguments.changed_from)
+            if base_size != (width, height):
+                raise Unreadable(f"{arguments.changed_from} has another die")
+    except (OSError, KeyError, tomllib.TOMLDecodeError, Unreadable) as error:
+        print(f"FAIL cannot read the layouts: {error}")
+        return 1
+    if arguments.base_runs and not arguments.changed_from:
+        print("FAIL --base-runs needs --changed-from")
+        return 1
+
+    columns, rows = math.ceil(width / WINDOW_UM), math.ceil(height / WINDOW_UM)
+    grid = (columns, rows, width / columns, height / rows)
+    window_count = columns * rows
+    every_window = set(range(window_count))
+    describe = (f"{columns} x {rows} of {grid[2]:.3f} x {grid[3]:.3f} um, "
+                f"numbered by rows from the south-west")
+
+    union = draws(arguments.runs, gds_path, gds_hash, grid, window_count, failures, arguments.windows)
+    print(f"union: {len(union)} of {window_count} windows ({describe})")
+    if every_window - union:
+        print(f"not drawn: {ranges(sorted(every_window - union))}")
+
+    # Windows the change left alone, drawn on the layout it started from
+    if arguments.changed_from:
+        try:
+            differing, changed = changed_windows(project_path(gds_path), project_path(base_gds_path), grid)
+        except Unreadable as error:
+            failures.append(str(error))
+            changed = None
+        if changed is not None:
+            print(f"changed from {base_gds_path}: {differing} top-cell items in {len(changed)} windows: "
+                  f"{ranges(sorted(changed))}")
+            print(f"changed windows drawn here: {len(changed & union)} of {len(changed)}")
+            if changed - union:
+                print(f"changed windows not drawn: {ranges(sorted(changed - union))}")
+            if arguments.base_runs:
+                print(f"draws of {base_gds_path}:")
+                base_union = draws(arguments.base_runs, base_gds_path, base_gds_hash, grid, window_count,
+                                   failures, False)
+                covered = union | (base_union - changed)
+                print(f"drawn here, or unchanged and drawn on {base_gds_path}: {len(covered)} of "
+                      f"{window_count} windows")
+                if every_window - covered:
+                    print(f"not drawn on either: {ranges(sorted(every_window - covered))}")
+
     for failure in failures:
         print(f"FAIL {failure}")
     return 1 if failures else 0
