@@ -7,8 +7,9 @@ fix. The last column names the test or run that shows it. A test named there was
 RTL unless the entry says otherwise, and runs/ gives the results.
 
 R1 to R16 come from the first review of the plan, and C1 to C4 from a second reading of the plan and
-the requirements. The runs named are the ten runs of tb/txdpd_tb.sv and the cases of tests/cases/,
-all passing on the RTL of the RTL freeze.
+the requirements. The runs named are the runs of tb/txdpd_tb.sv listed in design.json and the cases
+of tests/cases/, all passing on the RTL of the RTL freeze; the ECO revision's bench (eco/tests.patch)
+runs them all again plus run eco.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +62,9 @@ all passing on the RTL of the RTL freeze.
        cannot take.
      - d = lambda + s is registered, and the stage after it keeps at least 250 ps of slack. FLOOR is
        a power of two.
-     - routed timing of run 002: 432.8 ps of slack at SS after the d register
+     - routed timing of run 002: 432.8 ps of slack at SS after the d register. On the layout of
+       run 005 the stage kept 240.0 ps, 10 ps short of the plan, and with the floor built by ECO
+       it keeps 97.6 ps (eco/paths.tcl, runs/006_eco_revision.rst)
    * - R8
      - serious
      - An input rail of 32760 rounds to +2048 in 12 bits and wraps to -2048.

@@ -12,7 +12,7 @@ Two revisions are delivered. The base revision is the frozen RTL as routed by fl
 adds the denominator floor and the sticky clip flag to the routed base by the scripts in eco/, with the
 clock tree, the pins, their order and the outline unchanged, so the two are interchangeable in the
 floorplan of the chip. ``make handoff`` writes the views of the base into build/pnr/handoff/ and
-``make eco-handoff`` those of the ECO revision into build/eco/pnr/handoff/; ``make signoff`` builds
+``make eco-handoff`` those of the ECO revision into build/eco/pnr/handoff/. ``make signoff`` builds
 both from a clean checkout and signs them off.
 
 ==================  =========================================================================
@@ -31,8 +31,9 @@ txdpd_shift.sdc     scan-shift constraints, resolved the same way
 ==================  =========================================================================
 
 The timing models are written without the port driving cell, so the parent's own drivers and wires
-count once. They carry the port budgets below as the block's own input and output arcs from clk. The
-SRAM macros have typical views only, so every figure that rests on them is an estimate, and the
+count once. For each port they carry the setup and hold of the input register against clk and the
+delay from clk to the output, with the block's clock tree included. The budgets under Clocking are
+what the block was closed against, so a parent that keeps to them meets those arcs. The SRAM macros have typical views only, so every figure that rests on them is an estimate, and the
 constraints derate them by 10% where cells take 5%. The ECO scripts (eco/) and the run records
 (runs/) belong to the hand-off, since the ECO revision is defined by them.
 

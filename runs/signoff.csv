@@ -4,18 +4,38 @@ txdpd,bench_forward_samples_per_cycle,1
 txdpd,bench_unknowns,9
 txdpd,bench_update_cycles,109
 txdpd,bench_update_interval_cycles,122
-txdpd,cell_area_um2,7575.78
+txdpd,cell_area_um2,7642.98
 txdpd,core_area_um2,23561.9
 txdpd,die_area_um2,24987.2
 txdpd,excepted_endpoints,4
-txdpd,exceptions,6
-txdpd,hold_slack_ns,0.013568
+txdpd,exceptions,5
+txdpd,hold_slack_ns,0.001657
 txdpd,max_delays_ns,10.943
 txdpd,period_ns,0.943
-txdpd,power_mw,96.9057
-txdpd,setup_slack_ns,0.022328
+txdpd,power_mw,97.1814
+txdpd,setup_slack_ns,0.022981
 txdpd,synth_cells,45802
-txdpd,timed_endpoints,29250
+txdpd,timed_endpoints,36109
 txdpd,update_interval_at_13_unknowns,254.543
 txdpd,update_margin_cycles,13
-txdpd,wire_length_um,388400
+txdpd,wire_length_um,394615
+txdpd_eco,bench_forward_latency_cycles,13
+txdpd_eco,bench_forward_samples_per_cycle,1
+txdpd_eco,bench_unknowns,9
+txdpd_eco,bench_update_cycles,109
+txdpd_eco,bench_update_interval_cycles,122
+txdpd_eco,cell_area_um2,7651.83
+txdpd_eco,core_area_um2,23561.9
+txdpd_eco,die_area_um2,24987.2
+txdpd_eco,excepted_endpoints,4
+txdpd_eco,exceptions,5
+txdpd_eco,hold_slack_ns,0.001768
+txdpd_eco,max_delays_ns,10.943
+txdpd_eco,period_ns,0.943
+txdpd_eco,power_mw,97.1858
+txdpd_eco,setup_slack_ns,0.02227
+txdpd_eco,synth_cells,46202
+txdpd_eco,timed_endpoints,36114
+txdpd_eco,update_interval_at_13_unknowns,254.543
+txdpd_eco,update_margin_cycles,13
+txdpd_eco,wire_length_um,395982
