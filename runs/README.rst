@@ -4,8 +4,9 @@ Runs
 Each row is a run that decided something. Slacks are at SS (setup) and FF (hold) with 5% OCV, in ps;
 overflow is the global router's count over the real tracks; DRC is the kit deck's count as sign-off
 reads it, with the stock classes left out. A record of each run is in the file named in the first
-column. runs/signoff.csv holds the figures that run 004 recorded, against which every later sign-off
-run is compared.
+column. runs/signoff.csv holds the figures that run 007 recorded for both revisions (rows txdpd and
+txdpd_eco), against which every later sign-off run is compared. Run 007's row gives the base, and its
+ECO revision figures are in its record.
 
 =============================  ==================  ======  =====  =====  ========  ======  ============
 Run                            Stage reached       WNS     TNS    Hold   Overflow  DRC     Area (um2)
@@ -14,10 +15,14 @@ Run                            Stage reached       WNS     TNS    Hold   Overflo
 002_first_full_signoff         GDS, full sign-off  +22.9   0      +14.8  0         1,807   7,566 cells
 003_grid_clean_signoff         GDS, full sign-off  +22.0   0      +12.0  0         0       7,590 cells
 004_signoff_pass               GDS, SIGNOFF PASS   +22.3   0      +13.6  0         0       7,576 cells
+005_scan_enable_timed          GDS, timing checks  +23.0   0      +1.7   0         0       7,643 cells
+006_eco_revision               ECO GDS, checks     +22.3   0      +1.8   0         0       7,652 cells
+007_release_1_0                both, SIGNOFF PASS  +23.0   0      +1.7   0         0       7,643 cells
 =============================  ==================  ======  =====  =====  ========  ======  ============
 
 The synthesis slack of run 001 is the tool's estimate with ideal wires before placement. The areas are
-standard-cell areas, without macros (3,511 um2).
+standard-cell areas, without macros (3,511 um2). drc_windows.rst records the DRC draws made on the
+layouts of runs 005 to 007.
 
 Other runs that were read but decided nothing new: the first placement of the M = 3 netlist (+22 ps
 before the clock tree) and its routing (+14.8 ps setup, +9.5 ps hold), which set up the flow's stages,

@@ -5,56 +5,68 @@ crest-factor reduction and the DAC interface, takes one complex sample per cycle
 corrects IQ gain and phase imbalance, LO leakage and mild PA memory effects with a widely linear
 memory polynomial of depth M = 2. A recursive least-squares estimator fits the polynomial from
 loopback captures and applies the correction between blocks. The block is a flat ASAP7 layout of
-about 46,000 cells and 22 SRAM macros.
+about 52,500 cells and 22 SRAM macros, delivered in two revisions: the base, and the ECO revision
+with the denominator floor and the sticky clip flag added to the routed base.
 
 ![Routed layout](doc/images/layout.png)
 
-The picture is made by `make doc-image` (flow/final_image.tcl) from the routed layout of run 004, with
+The picture is made by `make doc-image` (flow/final_image.tcl) from the routed base of run 005, with
 the supply mesh left out: the six capture macros sit at the south-west, the two columns of covariance
-macros in the south middle, and the forward path runs west to east along the north half.
+macros in the south middle, and the forward path runs west to east along the north half. The ECO
+revision differs from it by 96 cells in the ECO rooms. The global router's congestion map is
+doc/images/congestion.png (`make doc-congestion`).
 
 ## Status
 
-The base revision is signed off: `make signoff` on a clean clone gave SIGNOFF PASS with 28 checks
-passed, and every own check passed (run 004 in runs/). The RTL is frozen at commit 15be429 (doc/spec.rst,
-RTL freeze), which fixes the core at 217.08 x 108.54 um and the die at 221.40 x 112.86 um. The two
-late changes, the denominator floor and the sticky clip flag, are specified but not yet built, so the
-ECO revision and its sign-off configuration do not exist yet.
+Release 1.0 is the commit that holds runs/007_release_1_0.rst. `make signoff` on a clean clone gave
+SIGNOFF PASS for both configurations, signoff/txdpd.toml (base) and signoff/txdpd_eco.toml (ECO
+revision), and every own check passed on both layouts. `make release` then passed the release bars on
+both against the figures just recorded (run 007). The RTL is frozen at commit 15be429 (doc/spec.rst,
+RTL freeze). The two late changes are patches in eco/ and scripts on the routed base, each proved
+equal to the frozen RTL with the changes made up to it.
 
 Open points and limits of what was checked:
 
-- The ECOs (denominator floor and sticky clip flag) are not built.
-- The kit's DRC deck runs on 56 of the die's 276 windows a draw; the default draw and those of seeds 2 and 3 passed, which
-  cover at most 168 windows.
 - The SRAM macros have typical views only, so timing, power and IR drop through them are estimates.
-- The final netlist's match to the RTL rests on random cycles for 1,173 of 21,487 compare points; the
-  synthesized netlist is proved equal to the RTL in full.
-- Three mutants survive (taps.v:41, coef.v:76, est_seq.v:552). Each changes the design only in the
-  first cycle of a reset or writes covariance addresses that no update reads, so no legal input shows
-  it (runs/ and doc/design_review.rst).
+- The kit's DRC deck runs on 56 of the die's 276 windows a draw. Eleven draws of the base layout
+  passed and cover 185 windows (runs/drc_windows.rst), and the ECO layout has fewer. The remaining
+  windows, mostly over the capture macros and along the die's edges, were not checked, so the
+  requirement that every window be drawn before the release is not met.
+- The final netlist's match to the RTL rests on random cycles for part of the compare points
+  (sign-off rtl check). The synthesized netlist and both ECO netlists are proved equal in full.
+- Mutant taps.v:41 survives the default draw: it changes the tap line only in the first cycle of a
+  reset of at least 16 cycles, and its proof gave no answer (doc/design_review.rst). Mutant coef.v:76
+  is proved unobservable at the coefficient register's ports, but the sign-off still counts it.
+- The worst hold path of both revisions is a scan-in port path in functional mode with +1.7 ps at FF.
+- The denominator floor took 78 cells against the plan's estimate of about 50 gates, and the stage
+  after the d register kept 240 ps in the base, 10 ps short of the plan's 250 (runs/006).
 
 ## Targets and results
 
-Figures come from run 004 unless the last column says otherwise (runs/README.rst lists the runs).
+Figures come from run 007, the release run (runs/README.rst lists the runs), unless the column says
+otherwise.
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Clock period, functional | 943 ps | met, setup slack +22.3 ps at SS | sign-off |
-| Scan shift clock | 10 ns | met, setup slack +6,651 ps at SS | sign-off |
-| Hold at FF, func and shift | 0 ps | +13.6 ps | sign-off |
-| Clock insertion delay at SS | at most 350 ps | 254.6 ps | scripts/clock_report.tcl |
-| Clock skew at SS | at most 80 ps | 26.2 ps | scripts/clock_report.tcl |
-| SLVT share of cells | at most 25% | 6.9% | scripts/vt_share.tcl |
-| Static IR drop per rail | at most 3% | 1.09% (estimate: typical-only macro views) | sign-off |
-| Core outline | 2:1 at 45% starting utilization | 217.08 x 108.54 um at 44.93% | scripts/check_floorplan.tcl |
-| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, straps on M8 and M9 | sign-off, check_floorplan |
-| Scan | full scan, 16 chains | 16 chains of 428 or 429 flops, shift simulated | tests/scan |
-| Forward throughput | 1 sample per cycle | 1.000 | bench, workload |
-| Forward latency | at most 16 cycles | 13 | bench, every run |
-| Update interval, scaled to 13 unknowns | at most 256 cycles | 254.5 (122 at 9 unknowns) | bench, workload |
-| Update length within its interval | at most 122 cycles | 109 | bench, workload |
-| Cells | about 50,000 | 45,802 synthesized (M = 2), 52,232 placed | sign-off |
-| DRC and router violations | none | 0 and 0 (three draws of 56 of 276 windows) | sign-off |
+| Target | Limit | Base | ECO revision | Source |
+|---|---|---|---|---|
+| Clock period, functional | 943 ps | setup slack +23.0 ps at SS | +22.3 ps | sign-off |
+| Scan shift clock, with scan_en timed | 10 ns | setup slack +6,258 ps at SS | +6,258 ps | sign-off |
+| Hold at FF, func and shift | 0 ps | +1.7 ps | +1.8 ps | sign-off |
+| Clock insertion delay at SS | at most 350 ps | 265.3 ps | 265.3 ps | scripts/clock_report.tcl |
+| Clock skew at SS | at most 80 ps | 28.8 ps | 28.8 ps | scripts/clock_report.tcl |
+| SLVT share of cells | at most 25% | 8.6% | 8.6% | scripts/vt_share.tcl |
+| Static IR drop per rail | at most 3% | 1.1% (estimate) | 1.1% (estimate) | sign-off |
+| Outline, die area | 24,980 to 24,995 um2 | 24,987 um2 (221.40 x 112.86 um) | same | sign-off, goals |
+| Core outline | 2:1 at 45% starting utilization | 217.08 x 108.54 um at 44.93% | same | scripts/check_floorplan.tcl |
+| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, straps on M8 and M9 | same | sign-off, check_floorplan |
+| Scan | full scan, 16 chains | 16 chains of 428 or 429 flops, shift simulated | chain 7 has 429 | tests/scan |
+| Forward throughput | 1 sample per cycle | 1.000 | 1.000 | bench, workload |
+| Forward latency | at most 16 cycles | 13 | 13 | bench, every run |
+| Update interval, scaled to 13 unknowns | at most 256 cycles | 254.5 (122 at 9 unknowns) | 254.5 | bench, workload |
+| Update length within its interval | at most 122 cycles | 109 | 109 | bench, workload |
+| Cells | about 50,000 | 45,802 synthesized, 52,511 placed | 46,202 synthesized, 52,607 placed | sign-off |
+| ECO cells moved | at most 2% (1,050) | - | 0 | sign-off, frozen |
+| ECO cells added | the two changes (96) | - | 96 | sign-off, frozen |
+| DRC and router violations | none | 0 and 0 | 0 and 0 | sign-off |
 
 ## Building and testing
 
@@ -63,13 +75,17 @@ The test command, which continuous integration runs on a clean clone, is:
     make ci
 
 It runs the reference model's checks, the sign-off command on the specification lock, the design
-description and the testbench, synthesis, the layout flow through global placement with its own
-checks, the floorplan check and its bad case, the equivalence proof of the placed netlist against the
-RTL, and the early sign-off of constraints and taps on the placed design. It ends with a line
+description, the testbench, its mutants and coverage, synthesis, the layout flow through global
+placement with its own checks, the floorplan check and its bad case, the equivalence proof of the
+placed netlist against the RTL, and the early sign-off of the placed design. The same function
+checks then run for the ECO revision, with its synthesis and its early sign-off. It ends with a line
 `N passed, M failed`.
 
-`make signoff` rebuilds every stage from a clean checkout to GDS, runs the sign-off command in full and
-the project's own checks, and records the figures in runs/signoff.csv.
+`make signoff` rebuilds both revisions from a clean checkout to GDS (the base by flow/, then the ECO
+revision by eco/ on the routed base), proves each ECO netlist, runs the sign-off command on both
+configurations and the project's own checks on both layouts, and records the figures in
+runs/signoff.csv. `make release` then applies the release bars to both, against the figures just recorded. `make handoff` and
+`make eco-handoff` write the hand-off views of each revision (doc/integration.rst).
 
 The project needs the installed sign-off command `signoff`, the ASAP7 platform of the installed
 OpenROAD flow scripts ($FLOW_HOME), OpenROAD, Yosys, Verilator, Icarus Verilog and KLayout. The
@@ -80,14 +96,16 @@ synthesis, layout, simulation and equivalence tools and their versions are liste
 
 | Folder | Content |
 |---|---|
-| rtl/ | Verilog RTL, one module per file; rtl/macros/ holds the simulation models of the two SRAM macros |
+| rtl/ | Verilog RTL of the base, one module per file, and in rtl/macros/ the simulation models of the two SRAM macros |
 | tb/ | self-checking top-level testbench |
 | model/ | bit-exact reference model, its checks, and the generator of tests/cases/ |
-| tests/ | generated cases, unit benches, scan and reset checks, bad inputs of the own checks |
+| tests/ | generated cases, unit benches, scan and reset checks, mutant proofs, bad inputs of the own checks |
 | constraints/ | SDC of the func and shift modes |
-| flow/ | floorplan, macro and pin placement, power grid, scan, placement, clock tree, routing, final views |
-| scripts/ | own checks: floorplan and scan targets, clock insertion and skew, SLVT share, landing checks |
-| signoff/ | sign-off configuration, the specification's locked limits, and the pending list |
+| flow/ | floorplan, macro and pin placement, power grid, scan, placement, clock tree, routing, final and hand-off views |
+| eco/ | the two late changes: RTL and test patches, one script per change on the routed base, ECO routing |
+| scripts/ | own checks: floorplan and scan targets, clock insertion and skew, SLVT share, scan enable, landing checks |
+| signoff/ | sign-off configurations of both revisions and the specification's locked limits |
+| designs/ | design description of the ECO revision |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | table of runs and a record of each run that decided something |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
