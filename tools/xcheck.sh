@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Unknown-state check after reset in Poppy, on the RTL or on a netlist with the kit's cell models.
 # Usage: tools/xcheck.sh rtl [RTL_DIR] [BUILD_DIR], or tools/xcheck.sh netlist [NETLIST] [BUILD_DIR]
+# XCHECK_BENCH and XCHECK_TOP name another four-state bench that prints XCHECK PASS.
 set -u
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -10,6 +11,8 @@ work=${3:-$root/build/xcheck}/$target
 threads=${XCHECK_THREADS:-2}
 limit=${XCHECK_TIMEOUT:-1800}
 lib_dir=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lib/NLDM
+bench=${XCHECK_BENCH:-$root/tests/xcheck/xcheck_tb.sv}
+top=${XCHECK_TOP:-xcheck_tb}
 
 fail() {
   echo "FAIL xcheck $target: $*"
@@ -43,7 +46,7 @@ case $target in
 esac
 
 timeout "$limit" poppy sim --threads "$threads" --build-threads "$threads" -nospecify \
-    "$root/tests/xcheck/xcheck_tb.sv" "${sources[@]}" "${known[@]}" --top xcheck_tb > "$work/sim.log" 2>&1
+    "$bench" "${sources[@]}" "${known[@]}" --top "$top" > "$work/sim.log" 2>&1
 status=$?
 end=$(date +%s)
 grep '^XCHECK' "$work/sim.log"
