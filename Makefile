@@ -230,4 +230,14 @@ mutant-proof:
 	THREADS=$(THREADS) bash tools/mutant_proof.sh coef 102 $(MUTANT_DIR) equivalent
 	THREADS=$(THREADS) bash tools/mutant_proof.sh coef coef_valid $(MUTANT_DIR) different
 
+# The survivor of taps.v:41 runs in four states with the history it would load made unknown, and a
+# tap line that reset never clears fails the same bench.
+TAPS_BENCH := XCHECK_BENCH=$(CURDIR)/tests/mutants/taps_reset_tb.sv XCHECK_TOP=taps_reset_tb
+
+.PHONY: mutant-taps
+mutant-taps:
+	$(TAPS_BENCH) bash tools/xcheck.sh rtl rtl $(MUTANT_DIR)/taps_reset
+	python3 tests/mutants/mutate.py taps_lost $(MUTANT_DIR)/rtl_taps_lost
+	$(call must_fail,$(TAPS_BENCH) bash tools/xcheck.sh rtl $(MUTANT_DIR)/rtl_taps_lost $(MUTANT_DIR)/taps_lost,$(MUTANT_DIR)/taps_lost.txt,^XCHECK unknown ports)
+
 CLEAN_DIRS += $(MUTANT_DIR)

@@ -172,15 +172,19 @@ ABORTED, UPD_CYCLES = 0 and UPD_INTERVAL = 0.
      - Reset no longer blocks the load of history_q_re, but the clear in reset stays. A valid
        sample at the tap line in the first reset cycle is loaded instead of 0, and the second
        reset cycle clears it.
-     - Survivor, not observable with a legal reset. The wrong history lasts the first reset cycle
-       only, and the active bank is reset at the same edge, so the tap-1 terms that would read it
-       are 0. A reset of one cycle would show it, so the sign-off proof cannot remove it.
-       restart_taps does not catch it (it catches a history that reset never clears). The
-       equivalence check of the forward path against the RTL, every reset held for 16 cycles by
-       tests/mutants/forward_path.v, found no answer in 1,045 s of search
-       (tools/mutant_proof.sh forward 100). The same check refuses the history that reset never
-       clears.
-     - not proved
+     - Survivor in the sign-off count. The wrong history lasts the first reset cycle only, and the
+       active bank is reset at the same edge, so the tap-1 terms that would read it are 0. A reset
+       of one cycle would show it. restart_taps does not catch it (it catches a history that reset
+       never clears). The equivalence check of the forward path against the RTL, every reset held
+       for 16 cycles by tests/mutants/forward_path.v, found no answer in 1,045 s of search
+       (tools/mutant_proof.sh forward 100). A four-state run of the RTL
+       (tests/mutants/taps_reset_tb.sv) then resets for 16 cycles in the middle of a sample
+       stream and makes history_q_re unknown after the edge where the mutant would load it, which
+       stands for every value it could load. No port was unknown at any edge, and the 69 samples
+       after the reset came out known. A tap line that reset never clears fails the same run. This
+       covers that one trace, a reset that meets a valid sample, and is no proof over every input
+       sequence.
+     - make mutant-taps (also in CI); not proved
    * - 102, coef.v:76
      - update_swap_q has no reset, so an estimator swap request in the cycle before the first
        reset edge makes one swap inside the reset.

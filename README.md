@@ -35,8 +35,10 @@ Open points and limits of what was checked:
 - The final netlist's match to the RTL rests on random cycles for part of the compare points
   (sign-off rtl check). The synthesized netlist and both ECO netlists are proved equal in full.
 - Mutant taps.v:41 survives the default draw: it changes the tap line only in the first cycle of a
-  reset of at least 16 cycles, and its proof gave no answer (doc/design_review.rst). Mutant coef.v:76
-  is proved unobservable at the coefficient register's ports, but the sign-off still counts it.
+  reset of at least 16 cycles. Its equivalence proof gave no answer, and a four-state run that makes
+  the value it loads unknown shows no unknown port for a reset in the middle of a stream (`make
+  mutant-taps`), which is one trace and no proof (doc/design_review.rst). Mutant coef.v:76 is proved
+  unobservable at the coefficient register's ports, but the sign-off still counts it.
 - The worst hold path of both revisions is a scan-in port path in functional mode with +1.7 ps at FF.
 - The denominator floor took 78 cells against the plan's estimate of about 50 gates, and the stage
   after the d register kept 240 ps in the base, 10 ps short of the plan's 250 (runs/006).
@@ -75,7 +77,8 @@ The test command, which continuous integration runs on a clean clone, is:
     make ci
 
 It runs the reference model's checks, the sign-off command on the specification lock, the design
-description, the testbench, its mutants and coverage, synthesis, the layout flow through global
+description, the testbench, its mutants and coverage, the four-state run of the tap-line survivor
+and its bad case, synthesis, the layout flow through global
 placement with its own checks, the floorplan check and its bad case, the equivalence proof of the
 placed netlist against the RTL, and the early sign-off of the placed design. The same function
 checks then run for the ECO revision, with its synthesis and its early sign-off. It ends with a line
