@@ -18,10 +18,11 @@ doc/images/congestion.png (`make doc-congestion`).
 
 ## Status
 
-Release 1.0 is the commit that holds runs/007_release_1_0.rst. `make signoff` on a clean clone gave
-SIGNOFF PASS for both configurations, signoff/txdpd.toml (base) and signoff/txdpd_eco.toml (ECO
-revision), and every own check passed on both layouts. `make release` then passed the release bars on
-both against the figures just recorded (run 007). The RTL is frozen at commit 15be429 (doc/spec.rst,
+Release 1.0 was cut at commit bf72564, which added runs/007_release_1_0.rst. The commits after it add
+run records, the DRC window report and a mutant check, and change no file that builds either
+revision. `make signoff` on a clean clone gave SIGNOFF PASS for both configurations, signoff/txdpd.toml
+(base) and signoff/txdpd_eco.toml (ECO revision), and every own check passed on both layouts. `make
+release` then passed the release bars on both against the figures just recorded (run 007). The RTL is frozen at commit 15be429 (doc/spec.rst,
 RTL freeze). The two late changes are patches in eco/ and scripts on the routed base, each proved
 equal to the frozen RTL with the changes made up to it.
 
@@ -45,8 +46,8 @@ Open points and limits of what was checked:
 
 ## Targets and results
 
-Figures come from run 007, the release run (runs/README.rst lists the runs), unless the column says
-otherwise.
+Figures come from run 007, `make signoff` and `make release` on a clean clone of commit abdb690
+(runs/README.rst lists the runs), unless the column says otherwise.
 
 | Target | Limit | Base | ECO revision | Source |
 |---|---|---|---|---|
