@@ -125,8 +125,9 @@ filter sits north-west (x 28 to 77 um), and that band reads 74.6%, no less than 
 (73.7%), so the estimator's channel binds before it does.
 
 DRC: eleven draws of the kit's deck on this layout (default and seeds 2 to 11) passed with no judged
-marker and cover 185 of the 276 windows (runs/drc_windows.rst). The other 91 windows, most of them over
-the capture macros and along the die's edges, were not drawn.
+marker and cover 185 of the 276 windows. The other 91 windows, most of them over the capture macros
+and along the die's edges, were not drawn. Later draws on the same layout (run 007) brought the union
+to 200 (runs/drc_windows.rst).
 
 Not checked here: the 91 DRC windows that no draw took, and the typical-only views of the SRAM macros,
 on which every timing, power and IR figure through them rests.

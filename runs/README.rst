@@ -22,7 +22,7 @@ Run                            Stage reached       WNS     TNS    Hold   Overflo
 
 The synthesis slack of run 001 is the tool's estimate with ideal wires before placement. The areas are
 standard-cell areas, without macros (3,511 um2). drc_windows.rst records the DRC draws made on the
-layouts of runs 005 to 007.
+layouts of run 007, which are those of runs 005 and 006.
 
 Other runs that were read but decided nothing new: the first placement of the M = 3 netlist (+22 ps
 before the clock tree) and its routing (+14.8 ps setup, +9.5 ps hold), which set up the flow's stages,

@@ -29,10 +29,12 @@ equal to the frozen RTL with the changes made up to it.
 Open points and limits of what was checked:
 
 - The SRAM macros have typical views only, so timing, power and IR drop through them are estimates.
-- The kit's DRC deck runs on 56 of the die's 276 windows a draw. Eleven draws of the base layout
-  passed and cover 185 windows (runs/drc_windows.rst), and the ECO layout has fewer. The remaining
-  windows, mostly over the capture macros and along the die's edges, were not checked, so the
-  requirement that every window be drawn before the release is not met.
+- The kit's DRC deck runs on 56 of the die's 276 windows a draw, and the draw favours windows with
+  many cells. Every draw passed: 19 on the base cover 200 windows, and 25 on the ECO revision cover
+  207, with 45 of the 46 windows that the ECOs changed (runs/drc_windows.rst). The other windows,
+  mostly over the capture macros, in the south-east corner and along the die's north and east
+  edges, were not checked, so the requirement that every window be drawn before the release is not
+  met.
 - The final netlist's match to the RTL rests on random cycles for part of the compare points
   (sign-off rtl check). The synthesized netlist and both ECO netlists are proved equal in full.
 - Mutant taps.v:41 survives the default draw: it changes the tap line only in the first cycle of a
