@@ -22,9 +22,9 @@ Release 1.0 was cut at commit bf72564, which added runs/007_release_1_0.rst. The
 run records, the DRC window report and a mutant check, and change no file that builds either
 revision. `make signoff` on a clean clone gave SIGNOFF PASS for both configurations, signoff/txdpd.toml
 (base) and signoff/txdpd_eco.toml (ECO revision), and every own check passed on both layouts. `make
-release` then passed the release bars on both against the figures just recorded (run 007). The RTL is frozen at commit 15be429 (doc/spec.rst,
-RTL freeze). The two late changes are patches in eco/ and scripts on the routed base, each proved
-equal to the frozen RTL with the changes made up to it.
+release` then passed the release bars on both against the figures just recorded (run 007). The RTL
+is frozen at commit 15be429 (doc/spec.rst, RTL freeze). The two late changes are patches in eco/ and
+scripts on the routed base, each proved equal to the frozen RTL with the changes made up to it.
 
 Open points and limits of what was checked:
 
@@ -42,7 +42,8 @@ Open points and limits of what was checked:
   the value it loads unknown shows no unknown port for a reset in the middle of a stream (`make
   mutant-taps`), which is one trace and no proof (doc/design_review.rst). Mutant coef.v:76 is proved
   unobservable at the coefficient register's ports, but the sign-off still counts it.
-- The worst hold path of both revisions is a scan-in port path in functional mode with +1.7 ps at FF.
+- The worst hold path of both revisions is a scan-in port path in functional mode, with +1.7 ps
+  (base) and +1.8 ps (ECO revision) of slack at FF.
 - The denominator floor took 78 cells against the plan's estimate of about 50 gates, and the stage
   after the d register kept 240 ps in the base, 10 ps short of the plan's 250 (runs/006).
 
@@ -71,7 +72,7 @@ Figures come from run 007, `make signoff` and `make release` on a clean clone of
 | Cells | about 50,000 | 45,802 synthesized, 52,511 placed | 46,202 synthesized, 52,607 placed | sign-off |
 | ECO cells moved | at most 2% (1,050) | - | 0 | sign-off, frozen |
 | ECO cells added | the two changes (96) | - | 96 | sign-off, frozen |
-| DRC and router violations | none | 0 and 0 | 0 and 0 | sign-off |
+| DRC and router violations | none | 0 in 200 drawn windows of 276, router 0 | 0 in 207 of 276, router 0 | sign-off, runs/drc_windows.rst |
 
 ## Building and testing
 
