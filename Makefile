@@ -240,4 +240,21 @@ mutant-taps:
 	python3 tests/mutants/mutate.py taps_lost $(MUTANT_DIR)/rtl_taps_lost
 	$(call must_fail,$(TAPS_BENCH) bash tools/xcheck.sh rtl $(MUTANT_DIR)/rtl_taps_lost $(MUTANT_DIR)/taps_lost,$(MUTANT_DIR)/taps_lost.txt,^XCHECK unknown ports)
 
+# The survivor of taps.v:41 is proved equal to the RTL at the tap line's ports behind the basis
+# generator, every reset held for 16 cycles. The same proof fails on a tap line that reset never
+# clears, on the mutant with the tap line's inputs free, and on the mutant with resets of one cycle.
+TAPS_PROOF := $(MUTANT_DIR)/taps_scoped
+taps_proof = sby -f -d $(TAPS_PROOF)/$(1)/$(2) tests/mutants/taps_scoped.sby $(2)
+taps_refused = $(call must_fail,$(call taps_proof,$(1),$(2)),$(TAPS_PROOF)/$(1)/$(2).txt,failed assertion taps_miter.q_re_equal)
+
+.PHONY: mutant-taps-proof
+mutant-taps-proof:
+	python3 tests/mutants/mutate.py 100 $(TAPS_PROOF)/100/mutant
+	python3 tests/mutants/mutate.py taps_lost $(TAPS_PROOF)/taps_lost/mutant
+	$(call taps_proof,100,chain) > $(TAPS_PROOF)/100/chain.txt 2>&1; status=$$?; \
+	    grep -E 'summary: Elapsed clock|DONE' $(TAPS_PROOF)/100/chain.txt; exit $$status
+	$(call taps_refused,taps_lost,chain)
+	$(call taps_refused,100,alone)
+	$(call taps_refused,100,chain_short)
+
 CLEAN_DIRS += $(MUTANT_DIR)

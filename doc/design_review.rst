@@ -172,19 +172,26 @@ ABORTED, UPD_CYCLES = 0 and UPD_INTERVAL = 0.
      - Reset no longer blocks the load of history_q_re, but the clear in reset stays. A valid
        sample at the tap line in the first reset cycle is loaded instead of 0, and the second
        reset cycle clears it.
-     - Survivor in the sign-off count. The wrong history lasts the first reset cycle only, and the
-       active bank is reset at the same edge, so the tap-1 terms that would read it are 0. A reset
-       of one cycle would show it. restart_taps does not catch it (it catches a history that reset
-       never clears). The equivalence check of the forward path against the RTL, every reset held
-       for 16 cycles by tests/mutants/forward_path.v, found no answer in 1,045 s of search
-       (tools/mutant_proof.sh forward 100). A four-state run of the RTL
-       (tests/mutants/taps_reset_tb.sv) then resets for 16 cycles in the middle of a sample
-       stream and makes history_q_re unknown after the edge where the mutant would load it, which
-       stands for every value it could load. No port was unknown at any edge, and the 69 samples
-       after the reset came out known. A tap line that reset never clears fails the same run. This
-       covers that one trace, a reset that meets a valid sample, and is no proof over every input
-       sequence.
-     - make mutant-taps (also in CI); not proved
+     - Proved unobservable at the tap line's ports behind the basis generator. It stays a survivor
+       in the sign-off count, which runs the whole design's bench and does not take this proof. The
+       basis generator clears its valid at the first reset edge, so in_valid is low from the second
+       reset cycle on and that cycle clears the wrong history. A miter of taps.v against the mutant
+       (tests/mutants/taps_scoped.sby, task chain, with tests/mutants/taps_miter.sv) feeds both
+       from one basis generator with free inputs, holds the first reset and every later one for
+       16 cycles, and proves every port of the tap line equal in every cycle out of reset. SBY with
+       abc pdr decides it in 2 s. The same proof fails on a tap line that reset never clears (3 s),
+       and on the mutant with resets of one cycle (3 s). The tap line alone, with its own inputs
+       free, does not hide the mutant. A valid sample in the last of the 16 reset cycles is loaded
+       and shows at tap 1 after reset (task alone, refused at step 16 in 1 s), so the proof depends
+       on the basis generator. Ports in reset are not compared. When a valid sample meets the
+       first reset edge, tap 1 differs in the second reset cycle, and the data pipelines of the
+       filter and the saturator, which have no reset, take it in. They are reloaded every cycle and
+       flushed well within the 16 cycles while their valid bits are held low, but only the tap
+       line's ports were proved. restart_taps does not catch the mutant. The equivalence check of
+       the whole forward path found no answer in 1,045 s (tools/mutant_proof.sh forward 100). The
+       four-state run of tests/mutants/taps_reset_tb.sv (make mutant-taps) passes on one trace that
+       meets a reset with a valid sample.
+     - make mutant-taps-proof; make mutant-taps (also in CI)
    * - 102, coef.v:76
      - update_swap_q has no reset, so an estimator swap request in the cycle before the first
        reset edge makes one swap inside the reset.

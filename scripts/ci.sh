@@ -39,6 +39,7 @@ mkdir -p build/ci
 step model python3 model/test_model.py
 step signoff-function verdict build/ci/function.log signoff run signoff/txdpd.toml --only "${SIGNOFF_ONLY:-lock,design,bench,mutants,coverage}"
 step mutant-taps make mutant-taps
+step mutant-taps-proof make mutant-taps-proof
 step synthesis make synth
 step place-global make ci-place
 step floorplan-bad-case make check-floorplan-bad
