@@ -99,3 +99,19 @@ $(ECO_DIR)/equiv/floor/verdict.txt: $(ECO_DIR)/pnr/7_1_floor.v $(ECO_DIR)/synth_
 
 $(ECO_DIR)/equiv/clip/verdict.txt: $(ECO_DIR)/pnr/7_2_clip.v $(ECO_DIR)/synth/txdpd.v
 	$(call equiv_run,$(ECO_DIR)/equiv/clip,$<,scan_out,{scan_en: 0},$(ECO_DIR)/src/rtl/*.v,$(ECO_DIR)/synth)
+
+# Metal revision
+# The patched copy is synthesized only as the netlist that its sign-off compares with, and for the hints
+# of the proof of the metal-only netlist.
+$(METAL_DIR)/synth/inputs.sha256: $(METAL_DIR)/src/patched FORCE
+	$(call checksum,$(METAL_DIR)/src/rtl/*.v $(SDC_FUNC) tools/synth.tcl)
+
+$(METAL_DIR)/synth/txdpd.v: $(METAL_DIR)/synth/inputs.sha256
+	mkdir -p $(@D)
+	rm -rf $(@D)/stages
+	$(SYNTH) tools/synth.tcl $(@D) $(SDC_FUNC) $(THREADS) $(METAL_DIR)/src/rtl/*.v > $(@D)/synth.log 2>&1 \
+	    || { tail -n 30 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-6]|PROOF-001' $(@D)/synth.log > $(@D)/summary.txt
+
+$(METAL_DIR)/equiv/verdict.txt: $(METAL_DIR)/pnr/6_final.v $(METAL_DIR)/synth/txdpd.v
+	$(call equiv_run,$(METAL_DIR)/equiv,$<,scan_out,{scan_en: 0},$(METAL_DIR)/src/rtl/*.v,$(METAL_DIR)/synth)
