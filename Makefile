@@ -5,6 +5,7 @@ THREADS := 4
 
 SYNTH_DIR := $(BUILD)/synth
 ECO_DIR := $(BUILD)/eco
+METAL_DIR := $(BUILD)/metal
 EQUIV_DIR := $(BUILD)/equiv
 EQUIV_WALL_S := 3600
 
@@ -131,24 +132,28 @@ HANDOFF_VIEWS = $(addprefix $(1)/handoff/,txdpd_SS.lib txdpd_FF.lib txdpd_shift.
 handoff: $(call HANDOFF_VIEWS,$(BUILD)/pnr)
 $(eval $(call handoff_views,$(BUILD)/pnr))
 
-# Sign-off of both revisions from a clean build: the base's layout to GDS, the ECO revision on it, the
-# sign-off command on each, the own checks on each layout and their bad cases. The sign-off figures
-# are recorded in runs/signoff.csv.
+# Sign-off of the three revisions from a clean build: the base's layout to GDS, the ECO revision on it,
+# the metal revision on that, the sign-off command on each, the own checks on each layout and their bad
+# cases. The sign-off figures are recorded in runs/signoff.csv.
 .PHONY: signoff signoff-own
-signoff: synth place cts route final gds handoff eco-source $(ECO_DIR)/synth/txdpd.v eco-layout eco-handoff eco-equiv
+signoff: synth place cts route final gds handoff eco-source $(ECO_DIR)/synth/txdpd.v eco-layout eco-handoff eco-equiv \
+    metal-source $(METAL_DIR)/synth/txdpd.v metal-layout metal-handoff metal-equiv
 	signoff run signoff/txdpd.toml --record; status=$$?; \
 	    $(MAKE) signoff-own || status=1; \
 	    signoff run signoff/txdpd_eco.toml --record || status=1; \
 	    $(MAKE) eco-signoff-own || status=1; \
-	    $(MAKE) eco-paths scan-enable-report || status=1; \
+	    signoff run signoff/txdpd_metal.toml --record || status=1; \
+	    $(MAKE) metal-signoff-own || status=1; \
+	    $(MAKE) eco-paths metal-paths scan-enable-report || status=1; \
 	    exit $$status
 
-# The release bars on both revisions, after a make signoff whose figures are recorded: a release run
+# The release bars on the three revisions, after a make signoff whose figures are recorded: a release run
 # compares its figures with the record and cannot write it.
 .PHONY: release
 release:
 	signoff run signoff/txdpd.toml --release; status=$$?; \
 	    signoff run signoff/txdpd_eco.toml --release || status=1; \
+	    signoff run signoff/txdpd_metal.toml --release || status=1; \
 	    exit $$status
 
 signoff-own: check-floorplan check-floorplan-bad reports reports-bad scan-sim scan-sim-bad xcheck xcheck-bad
@@ -191,6 +196,28 @@ CLEAN_DIRS += $(ECO_DIR)
 
 include eco/eco.mk
 
+# Metal revision sources
+# The ECO revision's sources with the metal-only change on top: the FLOOR status bit and the revision
+# number.
+METAL_PATCHES := eco/c_floor_status.patch $(wildcard eco/tests_c.patch)
+
+.PHONY: metal-source
+metal-source: $(METAL_DIR)/src/patched
+
+$(METAL_DIR)/src.sha256: $(ECO_DIR)/src.sha256 FORCE
+	$(call checksum,$(ECO_DIR)/src.sha256 $(METAL_PATCHES))
+
+$(METAL_DIR)/src/patched: $(METAL_DIR)/src.sha256 $(ECO_DIR)/src/patched
+	rm -rf $(METAL_DIR)/src
+	mkdir -p $(METAL_DIR)/src
+	cp -r $(addprefix $(ECO_DIR)/src/,$(ECO_COPIED)) $(METAL_DIR)/src/
+	for patch in $(METAL_PATCHES); do patch -s -p1 -d $(METAL_DIR)/src < $$patch || exit 1; done
+	touch $@
+
+CLEAN_DIRS += $(METAL_DIR)
+
+include eco/metal.mk
+
 # Sampled DRC windows and congestion picture
 # Each sign-off DRC run checks a draw of windows: the full run the default draw, and
 #   signoff run signoff/txdpd.toml --only drc --seed N --out build/drc/seed_N
@@ -210,6 +237,14 @@ ECO_DRC_RUNS ?= $(BUILD)/signoff/txdpd_eco $(BUILD)/drc/eco_seed_*
 drc-windows-eco:
 	$(PYTHON_EXE) scripts/drc_windows.py signoff/txdpd_eco.toml $(foreach pattern,$(ECO_DRC_RUNS),'$(pattern)') \
 	    --changed-from signoff/txdpd.toml --base-runs $(foreach pattern,$(DRC_RUNS),'$(pattern)')
+
+# The metal revision's draws, with the ECO revision's draws counted for the windows that the change
+# left alone
+METAL_DRC_RUNS ?= $(BUILD)/signoff/txdpd_metal $(BUILD)/drc/metal_seed_*
+.PHONY: drc-windows-metal
+drc-windows-metal:
+	$(PYTHON_EXE) scripts/drc_windows.py signoff/txdpd_metal.toml $(foreach pattern,$(METAL_DRC_RUNS),'$(pattern)') \
+	    --changed-from signoff/txdpd_eco.toml --base-runs $(foreach pattern,$(ECO_DRC_RUNS),'$(pattern)')
 
 # The picture reads the routed DEF as it stands and never rebuilds the layout.
 doc-congestion: flow/congestion_image.tcl

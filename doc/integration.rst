@@ -8,12 +8,14 @@ interface.rst, and spec.rst describes the function.
 Views
 -----
 
-Two revisions are delivered. The base revision is the frozen RTL as routed by flow/. The ECO revision
-adds the denominator floor and the sticky clip flag to the routed base by the scripts in eco/, with the
-clock tree, the pins, their order and the outline unchanged, so the two are interchangeable in the
-floorplan of the chip. ``make handoff`` writes the views of the base into build/pnr/handoff/ and
-``make eco-handoff`` those of the ECO revision into build/eco/pnr/handoff/. ``make signoff`` builds
-both from a clean checkout and signs them off.
+Three revisions are delivered. The base revision is the frozen RTL as routed by flow/. The ECO
+revision adds the denominator floor and the sticky clip flag to the routed base by the scripts in eco/,
+with the clock tree, the pins, their order and the outline unchanged. The metal revision adds the FLOOR
+status bit and the revision number to the routed ECO revision with the spare gates alone, so its cells
+and their places, the base layers and the upper metal (V5 to M9) are those of the ECO revision. The
+three are interchangeable in the floorplan of the chip. ``make handoff``, ``make eco-handoff`` and
+``make metal-handoff`` write the views into build/pnr/handoff/, build/eco/pnr/handoff/ and
+build/metal/pnr/handoff/. ``make signoff`` builds all three from a clean checkout and signs them off.
 
 ==================  =========================================================================
 View                Content
@@ -35,7 +37,23 @@ count once. For each port they carry the setup and hold of the input register ag
 delay from clk to the output, with the block's clock tree included. The budgets under Clocking are
 what the block was closed against, so a parent that keeps to them meets those arcs. The SRAM macros have typical views only, so every figure that rests on them is an estimate, and the
 constraints derate them by 10% where cells take 5%. The ECO scripts (eco/) and the run records
-(runs/) belong to the hand-off, since the ECO revision is defined by them.
+(runs/) belong to the hand-off, since the ECO and metal revisions are defined by them.
+
+The revisions have the same ports, pins and timing budgets. They differ in these registers
+(interface.rst has the full map):
+
+================================  ======  ============  ==============
+Register field                    Base    ECO revision  Metal revision
+================================  ======  ============  ==============
+STATUS bit 15, CLIP (sticky)      0       yes           yes
+STATUS bit 7, FLOOR (live)        0       0             yes
+CAP bits 7:4, REV                 0       0             1
+Denominator floor in the update   no      yes           yes
+================================  ======  ============  ==============
+
+Firmware tells the revisions apart by REV and by a clip that sets CLIP. The metal revision's timing
+models differ from the ECO revision's only in the status paths, since its ports keep their cells and
+wires.
 
 Clocking
 --------
@@ -81,7 +99,8 @@ Scan shift runs with scan_en high and clk at 100 MHz through 16 chains between s
 scan_out[i] on the north edge. build/pnr/scan_chains.txt lists each chain's flops in shift order. The
 kit's scan flops have an inverting output, so each chain passes data true or inverted by its number of
 inversions, which the chain list and tests/scan/ give. The ECO revision's list is
-build/eco/pnr/scan_chains.txt: its chain 7 holds the clip flag and is one flop longer (429). The clock gates take scan_en as their test
+build/eco/pnr/scan_chains.txt: its chain 7 holds the clip flag and is one flop longer (429). The metal
+revision adds no flop and keeps the ECO revision's chains. The clock gates take scan_en as their test
 enable and are open during shift. The first stage of the reset synchronizer is the only register
 outside the chains.
 

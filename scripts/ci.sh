@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Landing checks: specification lock, RTL bench, flow through global placement, equivalence, early sign-off,
-# and the same function and early checks for the ECO revision
+# and the same function and early checks for the ECO and metal revisions
 set -u
 cd "$(dirname "$0")/.."
 
@@ -51,6 +51,12 @@ step eco-source make eco-source
 step eco-signoff-function verdict build/ci/eco_function.log signoff run signoff/txdpd_eco.toml --only "${SIGNOFF_ONLY:-lock,design,bench,mutants,coverage}"
 step eco-synthesis make build/eco/synth/txdpd.v
 step eco-signoff-early verdict build/ci/eco_early.log signoff run signoff/txdpd_eco.toml --early build/eco/synth/txdpd.v
+
+# Metal revision: the same on its patched copy
+step metal-source make metal-source
+step metal-signoff-function verdict build/ci/metal_function.log signoff run signoff/txdpd_metal.toml --only "${SIGNOFF_ONLY:-lock,design,bench,mutants,coverage}"
+step metal-synthesis make build/metal/synth/txdpd.v
+step metal-signoff-early verdict build/ci/metal_early.log signoff run signoff/txdpd_metal.toml --early build/metal/synth/txdpd.v
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
