@@ -95,7 +95,7 @@ are ignored.
 =======  ============  ====  ========  ===========================================================
 Address  Name          Acc.  Reset     Function
 =======  ============  ====  ========  ===========================================================
-0x00     CAP           RO    0xD102   bits 3:0 M (2), bits 15:8 0xD1
+0x00     CAP           RO    below     bits 3:0 M (2), bits 7:4 REV, bits 15:8 0xD1
 0x01     CTRL          RW    0x0000    bit 0 LOOP, bit 1 CAPTURE (write 1), bit 2 ESTIMATE (write 1)
 0x02     STATUS        RO    0x0000    state and sticky bits, below; a read clears the sticky bits
 0x03     SWAP          WO    -         a write of any value requests a swap
@@ -113,30 +113,35 @@ Address  Name          Acc.  Reset     Function
 0x41+2i  COEF_IM(i)    RW    0         shadow coefficient i, imaginary part
 =======  ============  ====  ========  ===========================================================
 
+CAP is a constant. REV is the revision number: 0 in the base and the ECO revision, 1 in the metal
+revision, so CAP reads 0xD102 in the first two and 0xD112 in the metal revision.
+
 Coefficient i runs from 0 to 4M (0x40 to 0x51 at M = 2). COEF_RE(0) resets to 0x4000 (1.0) and all
 others to 0. CTRL bits 1 and 2 read as 0. The CAPTURE and ESTIMATE requests are ignored while LOOP is
 set and while HOLD is set. The data of LAMBDA_SHIFT is read as unsigned.
 
-STATUS bits:
+STATUS bits. The column Since gives the first revision that has the bit, and in an earlier revision
+the bit reads 0, as bit 14 does in all three.
 
-====  ==========  ==============================================================================
-Bit   Name        Meaning
-====  ==========  ==============================================================================
-0     CAPTURING   a capture is in progress
-1     ESTIMATING  a block is being estimated, or its correction is being loaded
-2     OWNED       the estimator owns the shadow bank and the swap
-3     LAST_SET    set of the last completed capture (0 = A, 1 = B)
-4     FRESH_A     set A was captured after the latest swap
-5     FRESH_B     set B was captured after the latest swap
-6     HOLD        a firmware shadow write was made; captures and blocks wait for firmware's swap
-8     FW_DROP     sticky: a firmware shadow write or swap was dropped in the ownership window
-9     COV_OVF     sticky: a covariance write-back saturated
-10    RB_OVF      sticky: a readback request was dropped
-11    STALE       sticky: an ESTIMATE request named a stale set and was ignored
-12    CMD_ERR     sticky: a command word had an unknown opcode or memory
-13    ABORTED     sticky: a firmware write or swap aborted a capture or a block
-15    CLIP        sticky: a valid sample was clipped on either rail (ECO revision; 0 in the base)
-====  ==========  ==============================================================================
+====  ==========  =====  ========================================================================
+Bit   Name        Since  Meaning
+====  ==========  =====  ========================================================================
+0     CAPTURING   base   a capture is in progress
+1     ESTIMATING  base   a block is being estimated, or its correction is being loaded
+2     OWNED       base   the estimator owns the shadow bank and the swap
+3     LAST_SET    base   set of the last completed capture (0 = A, 1 = B)
+4     FRESH_A     base   set A was captured after the latest swap
+5     FRESH_B     base   set B was captured after the latest swap
+6     HOLD        base   a firmware shadow write was made; captures and blocks wait for firmware's swap
+7     FLOOR       metal  live: the d held by the reciprocal unit is below 0.25 (qualified, below)
+8     FW_DROP     base   sticky: a firmware shadow write or swap was dropped in the ownership window
+9     COV_OVF     base   sticky: a covariance write-back saturated
+10    RB_OVF      base   sticky: a readback request was dropped
+11    STALE       base   sticky: an ESTIMATE request named a stale set and was ignored
+12    CMD_ERR     base   sticky: a command word had an unknown opcode or memory
+13    ABORTED     base   sticky: a firmware write or swap aborted a capture or a block
+15    CLIP        ECO    sticky: a valid sample was clipped on either rail
+====  ==========  =====  ========================================================================
 
 A sticky bit is set by its event and cleared when a STATUS word is put on the stream. An event in the
 cycle of the read sets the bit again after the clear, so it is never lost.
@@ -147,6 +152,25 @@ counts in the cycle its sample is in the saturator, one cycle before the sample 
 a STATUS read counts in the cycle before its word is on status_data. A sample that leaves on TX out one
 cycle after a STATUS word therefore clipped in the cycle of that read: the word returns the old flag,
 and the next read returns CLIP set. Reset clears the bit. In the base revision it always reads 0.
+
+FLOOR (metal revision). FLOOR is set while the denominator d held by the reciprocal unit is below the
+floor, by the same signed compare d < 0x0001_0000 (0.25 in Q14.18) that selects the denominator floor
+(spec.rst, Late changes). A negative or zero d and 0x0000_FFFF set it, 0x0001_0000 and 0x0001_0001 do
+not. Firmware reads it to see whether the floor engaged in the latest update. The bit is live, not
+sticky: a STATUS word carries FLOOR as it stands in the cycle of the read, and a read clears nothing.
+
+The d register has no reset, so FLOOR is qualified by UPD_INTERVAL. It reads 0 while UPD_INTERVAL
+reads 0, which is from reset until the first update interval since reset has been measured. After
+reset FLOOR is therefore 0, even when d still holds a value below the floor from before the reset,
+and no STATUS word carries an unknown bit while d is still unknown after power-up.
+
+In manual mode at M = 2, let edge A accept the ESTIMATE command word. The d register takes d of update
+n (n = 0 for the first) at edge A + 85 + 122n, and UPD_INTERVAL takes its first value at edge A + 149.
+As for CLIP, a STATUS read counts in the cycle before its word is on status_data. The read in the cycle
+that ends with a load of d therefore returns FLOOR of the old d, and the read in the next cycle that of
+the new d. In the first block after reset, the first read that can return FLOOR set is the one in the
+cycle after edge A + 149, which is also the first read that returns UPD_INTERVAL. After the last update
+of a block, d and FLOOR stay as they are until the next block or a reset.
 
 Manual capture and estimation
 -----------------------------

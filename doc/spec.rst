@@ -315,11 +315,22 @@ rests on them is an estimate.
 Late changes
 ------------
 
+The block has three revisions, which CAP tells apart by its REV field (interface.rst):
+
+==============  ===  ==============================================================================
+Revision        REV  Content
+==============  ===  ==============================================================================
+base            0    the RTL as frozen
+ECO revision    0    the base with the denominator floor and the sticky clip flag
+metal revision  1    the ECO revision with the FLOOR status bit and the revision number
+==============  ===  ==============================================================================
+
 Two changes follow netlist freeze. Together they make the ECO revision, which is built as scripts on
 the routed database of the base (eco/), with the clock tree frozen and at most 2% of the instances
 moved. Each change is also a patch of the RTL in eco/, which make applies to a copy under build/eco,
 and each ECO netlist is proved equal to the frozen RTL with the changes made up to it. The base
-revision has neither change.
+revision has neither change. A third change makes the metal revision, described at the end of this
+section.
 
 Denominator floor. The reciprocal unit takes max(d, FLOOR) in place of d, as a signed comparison, with
 FLOOR = 0.25 (2^16 in Q14.18). The floor is selected when d is negative or when bits 30:16 of d are all
@@ -347,6 +358,21 @@ register.
 ECO room. About 10% of free area is left near u_recip, u_sat and the readback engine, and groups of
 spare gates (no spare flops) are scattered over the core. The changes above use new cells in those
 rooms and leave the spare gates for later metal-only fixes.
+
+FLOOR status bit and revision number. The metal revision is made on the routed ECO revision from its
+spare gates and changes only the wiring, so no cell may be added, removed, resized or moved. Its RTL
+is the ECO revision's with eco/c_floor_status.patch, which make applies to a copy under build/metal.
+The patch adds no register, because there are no spare flops. STATUS bit 7 (FLOOR) is the compare of
+the denominator floor, brought out of the reciprocal unit (below_floor), ANDed in the register block
+with the test that UPD_INTERVAL is not 0. The compare reads the d register, which has no reset and
+holds d of the latest update, so FLOOR is live and a read does not clear it. The AND keeps FLOOR at
+0 from reset until the first update interval has been measured, when d may still hold a value from
+before the reset or be unknown after power-up. The cycles in which d and UPD_INTERVAL change are in
+interface.rst.
+
+CAP bits 7:4 hold the revision number REV, a constant of the register block, 1 in the metal revision.
+They read 0 in the base and the ECO revision, whose testbenches compare the whole CAP word with
+0xD102.
 
 RTL freeze
 ----------

@@ -67,9 +67,12 @@ metal-reports: $(METAL_PNR)/6_final.def
 metal-scan-sim: $(METAL_PNR)/6_final.v $(METAL_PNR)/scan_chains.txt
 	bash tests/scan/run.sh $(METAL_PNR)/6_final.v $(METAL_PNR)/scan_chains.txt $(METAL_DIR)/scan
 
+# The patched copy of the four-state bench reads CAP with REV = 1.
+METAL_XCHECK_BENCH := XCHECK_BENCH=$(abspath $(METAL_DIR))/src/tests/xcheck/xcheck_tb.sv
+
 metal-xcheck: $(METAL_PNR)/6_final.v $(METAL_DIR)/src/patched
-	bash tools/xcheck.sh rtl $(METAL_DIR)/src/rtl $(METAL_DIR)/xcheck
-	bash tools/xcheck.sh netlist $(METAL_PNR)/6_final.v $(METAL_DIR)/xcheck
+	$(METAL_XCHECK_BENCH) bash tools/xcheck.sh rtl $(METAL_DIR)/src/rtl $(METAL_DIR)/xcheck
+	$(METAL_XCHECK_BENCH) bash tools/xcheck.sh netlist $(METAL_PNR)/6_final.v $(METAL_DIR)/xcheck
 
 metal-signoff-own: metal-check-floorplan metal-reports metal-scan-sim metal-xcheck
 
