@@ -34,10 +34,35 @@ verdict() {
   [ $status -eq 0 ] && grep -qE '^SIGNOFF (PASS|OPEN|PARTIAL)' "$log"
 }
 
+# background NAME COMMAND...: a check that runs beside the others; collect NAME waits for it and
+# prints its output
+declare -A pids
+background() {
+  local name=$1
+  shift
+  ( "$@" > "build/ci/$name.out" 2>&1; echo $? > "build/ci/$name.status" ) &
+  pids[$name]=$!
+}
+
+collect() {
+  local name=$1
+  wait "${pids[$name]}"
+  cat "build/ci/$name.out"
+  [ "$(cat "build/ci/$name.status" 2>/dev/null)" = 0 ]
+}
+
 mkdir -p build/ci
+only=${SIGNOFF_ONLY:-lock,design,bench,mutants,coverage}
 
 step model python3 model/test_model.py
-step signoff-function verdict build/ci/function.log signoff run signoff/txdpd.toml --only "${SIGNOFF_ONLY:-lock,design,bench,mutants,coverage}"
+step eco-source make eco-source
+step metal-source make metal-source
+
+# Function checks of the three revisions (bench, mutants, coverage), side by side with the flow below
+background function verdict build/ci/function.log signoff run signoff/txdpd.toml --only "$only"
+background eco-function verdict build/ci/eco_function.log signoff run signoff/txdpd_eco.toml --only "$only"
+background metal-function verdict build/ci/metal_function.log signoff run signoff/txdpd_metal.toml --only "$only"
+
 step mutant-taps make mutant-taps
 step mutant-taps-proof make mutant-taps-proof
 step synthesis make synth
@@ -46,17 +71,15 @@ step floorplan-bad-case make check-floorplan-bad
 step equivalence make equiv-place PLACED_NETLIST=build/pnr/2_2_scan.v
 step signoff-early verdict build/ci/early.log signoff run signoff/txdpd.toml --early build/pnr/2_2_scan.def
 
-# ECO revision: the patched copy, its bench, mutants and coverage, and its synthesized netlist
-step eco-source make eco-source
-step eco-signoff-function verdict build/ci/eco_function.log signoff run signoff/txdpd_eco.toml --only "${SIGNOFF_ONLY:-lock,design,bench,mutants,coverage}"
+# ECO and metal revisions: synthesized netlists of the patched copies and their early sign-off
 step eco-synthesis make build/eco/synth/txdpd.v
 step eco-signoff-early verdict build/ci/eco_early.log signoff run signoff/txdpd_eco.toml --early build/eco/synth/txdpd.v
-
-# Metal revision: the same on its patched copy
-step metal-source make metal-source
-step metal-signoff-function verdict build/ci/metal_function.log signoff run signoff/txdpd_metal.toml --only "${SIGNOFF_ONLY:-lock,design,bench,mutants,coverage}"
 step metal-synthesis make build/metal/synth/txdpd.v
 step metal-signoff-early verdict build/ci/metal_early.log signoff run signoff/txdpd_metal.toml --early build/metal/synth/txdpd.v
+
+step signoff-function collect function
+step eco-signoff-function collect eco-function
+step metal-signoff-function collect metal-function
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
