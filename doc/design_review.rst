@@ -125,8 +125,8 @@ runs them all again plus run eco.
      - A floor compare that is a NOR of the sign and the upper bits misses every negative d.
      - The floor is a signed comparison: selected when d is negative or its upper bits are all
        zero.
-     - not built yet: the change is specified; case estimate_overflow gives 56 updates with d
-       below the floor, some negative
+     - ECO revision's bench run eco, case floor (d negative, zero, just below, equal to and just
+       above the floor), and case estimate_overflow, with 56 updates below the floor
    * - C3
      - serious
      - A loopback alignment counted in valid samples slips by one sample when the stream has gaps.
@@ -139,6 +139,52 @@ runs them all again plus run eco.
      - Each block writes DELTA*I into the copy it reads first, with the DELTA taken at its start.
      - bench run silent (a saturating block at DELTA 64, then a block at DELTA 16 without
        COV_OVF); cases estimate and estimate_overflow
+
+Metal revision
+--------------
+
+The metal-only change (FLOOR in STATUS bit 7, REV in CAP) was worked through on the routed ECO
+revision before its script was written, and these cases changed the plan of the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - serious
+     - The d register has no reset. After power-up the live compare is unknown, and a STATUS word
+       read before the first update carries an unknown FLOOR bit.
+     - FLOOR is ANDed with UPD_INTERVAL != 0, which reset clears and the first measured interval
+       sets, so FLOOR reads 0 until then, also when d still holds a value below the floor.
+     - four-state reset check on the metal RTL and netlist (make metal-xcheck); bench run eco
+       (resets after and during a block with d below the floor)
+   * - M2
+     - serious
+     - UPD_INTERVAL holds only 0 or 122 at M = 2, so one of its bits would serve as the qualifier,
+       but the netlist's status_data[7] then has another next-state function than the RTL's, and
+       the proof and the sign-off's equivalence fail.
+     - All 16 bits are ORed (15 spare gates).
+     - make metal-equiv; sign-off equiv (run 009)
+   * - M3
+     - serious
+     - FLOOR's tap loads the floor's compare, whose path after the d register had +97.6 ps. A
+       tap on the compare's own net and a wire to a distant spare would load all three of its
+       buffers.
+     - The tap is a spare buffer on the buffered copy nearest to a free spare buffer, within the
+       change's layers.
+     - make metal-paths: +82.0 ps after the change (runs/008)
+   * - M4
+     - minor
+     - A net that only gains a load is routed again in full, so a tapped net whose old wires reach
+       a higher layer changes that layer's mask too.
+     - The record names the layers of the removed wires as well as the new ones (M1 to M5, V1 to
+       V4), and the frozen layers are the others.
+     - sign-off frozen, layers V5 to M9 with 0 changes (run 009)
 
 Mutant survivors
 ----------------

@@ -51,9 +51,10 @@ CAP bits 7:4, REV                 0       0             1
 Denominator floor in the update   no      yes           yes
 ================================  ======  ============  ==============
 
-Firmware tells the revisions apart by REV and by a clip that sets CLIP. The metal revision's timing
-models differ from the ECO revision's only in the status paths, since its ports keep their cells and
-wires.
+Firmware tells the revisions apart by REV and by a clip that sets CLIP. The port cells and wires are
+the same in the ECO and the metal revision, but the rerouted nets change some parasitics, and the two
+revisions' timing models differ by a few picoseconds in some tables. Each revision is timed at the
+chip with its own views.
 
 Clocking
 --------

@@ -4,9 +4,9 @@ Runs
 Each row is a run that decided something. Slacks are at SS (setup) and FF (hold) with 5% OCV, in ps;
 overflow is the global router's count over the real tracks; DRC is the kit deck's count as sign-off
 reads it, with the stock classes left out. A record of each run is in the file named in the first
-column. runs/signoff.csv holds the figures that run 007 recorded for both revisions (rows txdpd and
-txdpd_eco), against which every later sign-off run is compared. Run 007's row gives the base, and its
-ECO revision figures are in its record.
+column. runs/signoff.csv holds the figures that run 009 recorded for the three revisions (rows
+txdpd, txdpd_eco and txdpd_metal), against which every later sign-off run is compared. The rows of
+runs 007 and 009 give the base, and the figures of the other revisions are in their records.
 
 =============================  ==================  ======  =====  =====  ========  ======  ============
 Run                            Stage reached       WNS     TNS    Hold   Overflow  DRC     Area (um2)
@@ -18,11 +18,13 @@ Run                            Stage reached       WNS     TNS    Hold   Overflo
 005_scan_enable_timed          GDS, timing checks  +23.0   0      +1.7   0         0       7,643 cells
 006_eco_revision               ECO GDS, checks     +22.3   0      +1.8   0         0       7,652 cells
 007_release_1_0                both, SIGNOFF PASS  +23.0   0      +1.7   0         0       7,643 cells
+008_metal_revision             metal GDS, checks   +22.3   0      +1.7   0         0       7,652 cells
+009_release_1_1                all three, PASS     +23.0   0      +1.7   0         0       7,643 cells
 =============================  ==================  ======  =====  =====  ========  ======  ============
 
 The synthesis slack of run 001 is the tool's estimate with ideal wires before placement. The areas are
 standard-cell areas, without macros (3,511 um2). drc_windows.rst records the DRC draws made on the
-layouts of run 007, which are those of runs 005 and 006.
+layouts of run 007, which are those of runs 005 and 006, and on the metal revision's layout of run 009.
 
 Other runs that were read but decided nothing new: the first placement of the M = 3 netlist (+22 ps
 before the clock tree) and its routing (+14.8 ps setup, +9.5 ps hold), which set up the flow's stages,

@@ -1,5 +1,5 @@
-DRC window draws of both revisions
-==================================
+DRC window draws of the three revisions
+=======================================
 
 On ASAP7 the sign-off's DRC check runs the flow's KLayout deck on 56 of the die's 276 windows, and
 the seed picks the draw. The draws below were made on the layouts of the release run (run 007), in
@@ -138,12 +138,58 @@ drawn::
      1  ##.#####....#.....#####
      0  ...##......##...#.#..##
 
+Metal revision
+--------------
+
+The metal revision's draws were made in the clean clone of run 009, on its
+``build/metal/pnr/6_final.gds``, two at a time on 4 cores each, beside that run's sign-off runs::
+
+    signoff run signoff/txdpd_metal.toml --only drc --seed N --out build/drc/metal_seed_N -j 4
+
+Each took 15 to 45 minutes, the longer ones beside a full sign-off run and a CI run. We ran seeds 2 to
+13. Seeds 14 and 15 were started and stopped after two minutes to free the machine for the sign-off,
+and their folders were removed. ``make drc-windows-metal ECO_DRC_RUNS=build/signoff/txdpd_eco``
+compares the metal GDS with the ECO revision's of the same clone, whose only draw there is the
+default one: 1,845 top-cell items differ (the wires and vias of the 61 rerouted nets, and the pins of
+the used spares on their new nets), in 48 windows::
+
+    5-12, 28-29, 31-35, 51, 55, 58, 74, 78, 81-83, 96-102, 104-106, 120-125, 144-148, 168-171
+
+==============  =======  ======  =============  ===========  =====
+Seed            Verdict  Judged  Stock markers  New windows  Union
+==============  =======  ======  =============  ===========  =====
+none (default)  PASS     0       146,280        56           56
+2               PARTIAL  0       149,480        34           90
+3               PARTIAL  0       144,315        27           117
+4               PARTIAL  0       148,350        20           137
+5               PARTIAL  0       143,931        13           150
+6               PARTIAL  0       144,313        7            157
+7               PARTIAL  0       148,656        6            163
+8               PARTIAL  0       144,075        8            171
+9               PARTIAL  0       147,640        6            177
+10              PARTIAL  0       147,009        3            180
+11              PARTIAL  0       146,301        4            184
+12              PARTIAL  0       142,470        2            186
+13              PARTIAL  0       147,045        3            189
+==============  =======  ======  =============  ===========  =====
+
+The 13 draws cover 189 of the 276 windows, and 35 of the 48 changed windows. These 13 changed windows
+were not drawn::
+
+    11-12, 28-29, 35, 51, 55, 58, 78, 82, 101-102, 147
+
+All lie in rows 0 to 6 between x = 48 and 135 um. Window 11 holds status_data[4], window 35 the spare
+group 4_0 (rev_n, rev and a repeater), and window 58 is the one that the ECO revision's draws also
+missed. Every
+draw passed with no judged marker.
+
 Not done
 --------
 
 The requirement that every window of each revision's final layout be drawn before the release is
-not met. 76 windows of the base and 69 of the ECO revision were not checked by the deck, among them
-the ECO's changed window 58. The draw favours windows with many cells: the new windows per draw fell
+not met. 76 windows of the base, 69 of the ECO revision and 87 of the metal revision were not checked
+by the deck, among them the ECO's changed window 58 and 13 of the metal revision's 48 changed
+windows. The draw favours windows with many cells: the new windows per draw fell
 from 34 to 0 to 3 after the tenth draw, and the windows left are the south-west rows over the capture
 macros, the south-east corner over and east of the east column of covariance macros, and the die's
 north and east edges, which hold few cells. The sign-off command offers no way to name the windows to draw, so more seeds

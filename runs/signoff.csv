@@ -39,3 +39,23 @@ txdpd_eco,timed_endpoints,36114
 txdpd_eco,update_interval_at_13_unknowns,254.543
 txdpd_eco,update_margin_cycles,13
 txdpd_eco,wire_length_um,395982
+txdpd_metal,bench_forward_latency_cycles,13
+txdpd_metal,bench_forward_samples_per_cycle,1
+txdpd_metal,bench_unknowns,9
+txdpd_metal,bench_update_cycles,109
+txdpd_metal,bench_update_interval_cycles,122
+txdpd_metal,cell_area_um2,7651.83
+txdpd_metal,core_area_um2,23561.9
+txdpd_metal,die_area_um2,24987.2
+txdpd_metal,excepted_endpoints,4
+txdpd_metal,exceptions,5
+txdpd_metal,hold_slack_ns,0.001723
+txdpd_metal,max_delays_ns,10.943
+txdpd_metal,period_ns,0.943
+txdpd_metal,power_mw,97.1868
+txdpd_metal,setup_slack_ns,0.022295
+txdpd_metal,synth_cells,45842
+txdpd_metal,timed_endpoints,36114
+txdpd_metal,update_interval_at_13_unknowns,254.543
+txdpd_metal,update_margin_cycles,13
+txdpd_metal,wire_length_um,397111
