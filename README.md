@@ -5,74 +5,86 @@ crest-factor reduction and the DAC interface, takes one complex sample per cycle
 corrects IQ gain and phase imbalance, LO leakage and mild PA memory effects with a widely linear
 memory polynomial of depth M = 2. A recursive least-squares estimator fits the polynomial from
 loopback captures and applies the correction between blocks. The block is a flat ASAP7 layout of
-about 52,500 cells and 22 SRAM macros, delivered in two revisions: the base, and the ECO revision
-with the denominator floor and the sticky clip flag added to the routed base.
+about 52,500 cells and 22 SRAM macros, delivered in three revisions: the base, the ECO revision
+with the denominator floor and the sticky clip flag added to the routed base, and the metal revision,
+which adds a FLOOR status bit and the revision number to the routed ECO revision from spare gates,
+with the base layers frozen.
 
 ![Routed layout](doc/images/layout.png)
 
 The picture is made by `make doc-image` (flow/final_image.tcl) from the routed base of run 005, with
 the supply mesh left out: the six capture macros sit at the south-west, the two columns of covariance
 macros in the south middle, and the forward path runs west to east along the north half. The ECO
-revision differs from it by 96 cells in the ECO rooms. The global router's congestion map is
+revision differs from it by 96 cells in the ECO rooms, and the metal revision from the ECO revision by
+the wires of 61 nets. The global router's congestion map is
 doc/images/congestion.png (`make doc-congestion`).
 
 ## Status
 
-Release 1.0 was cut at commit bf72564, which added runs/007_release_1_0.rst. The commits after it add
-run records, the DRC window report and a mutant check, and change no file that builds either
-revision. `make signoff` on a clean clone gave SIGNOFF PASS for both configurations, signoff/txdpd.toml
-(base) and signoff/txdpd_eco.toml (ECO revision), and every own check passed on both layouts. `make
-release` then passed the release bars on both against the figures just recorded (run 007). The RTL
-is frozen at commit 15be429 (doc/spec.rst, RTL freeze). The two late changes are patches in eco/ and
-scripts on the routed base, each proved equal to the frozen RTL with the changes made up to it.
+Release 1.1 is recorded in runs/009_release_1_1.rst. It adds the
+metal revision to release 1.0 (commit bf72564, run 007), whose two revisions keep their RTL, scripts
+and layouts: their DEFs rebuilt in run 009 have the same md5 as in run 007. `make signoff` on a
+clean clone of commit 7ce4b28 gave SIGNOFF PASS for the three configurations, signoff/txdpd.toml
+(base), signoff/txdpd_eco.toml (ECO revision) and signoff/txdpd_metal.toml (metal revision), and
+every own check passed on the three layouts. `make release` then passed the release bars on the
+base against the figures just recorded (run 009); its runs on the ECO and metal revisions had not
+ended when this was written. The commits after 7ce4b28 change documents, run
+records and the order of the CI steps only. The RTL is frozen at commit 15be429 (doc/spec.rst, RTL
+freeze). The three late changes are patches in eco/ and scripts on the routed layouts, each proved
+equal to the frozen RTL with the changes made up to it.
 
 Open points and limits of what was checked:
 
 - The SRAM macros have typical views only, so timing, power and IR drop through them are estimates.
 - The kit's DRC deck runs on 56 of the die's 276 windows a draw, and the draw favours windows with
-  many cells. Every draw passed: 19 on the base cover 200 windows, and 25 on the ECO revision cover
-  207, with 45 of the 46 windows that the ECOs changed (runs/drc_windows.rst). The other windows,
-  mostly over the capture macros, in the south-east corner and along the die's north and east
-  edges, were not checked, so the requirement that every window be drawn before the release is not
-  met.
+  many cells. Every draw passed. 19 draws on the base cover 200 windows, and 25 on the ECO revision
+  cover 207, with 45 of the 46 windows that the ECOs changed (runs/drc_windows.rst). 13 draws on the
+  metal revision cover 189 windows, with 35 of the 48 windows that its change touched; changed
+  windows 11-12, 28-29, 35, 51, 55, 58, 78, 82, 101-102 and 147 were not drawn. The windows left,
+  mostly over the capture macros, in the south-east corner and along the die's north and east edges,
+  were not checked, so the requirement that every window be drawn before the release is not met.
 - The final netlist's match to the RTL rests on random cycles for part of the compare points
-  (sign-off rtl check). The synthesized netlist and both ECO netlists are proved equal in full.
-- Mutant taps.v:41 survives the default draw: it changes the tap line only in the first cycle of a
-  reset of at least 16 cycles. Its equivalence proof gave no answer, and a four-state run that makes
-  the value it loads unknown shows no unknown port for a reset in the middle of a stream (`make
-  mutant-taps`), which is one trace and no proof (doc/design_review.rst). Mutant coef.v:76 is proved
-  unobservable at the coefficient register's ports, but the sign-off still counts it.
-- The worst hold path of both revisions is a scan-in port path in functional mode, with +1.7 ps
-  (base) and +1.8 ps (ECO revision) of slack at FF.
+  (sign-off rtl check). The synthesized netlist and the three netlists of the late changes are
+  proved equal in full.
+- Mutant taps.v:41 is proved unobservable at the tap line's ports behind the basis generator
+  (`make mutant-taps-proof`), and mutant coef.v:76 at the coefficient register's ports (`make
+  mutant-proof`), but the sign-off's draw still counts both as survivors (doc/design_review.rst). The
+  sign-off draw on the metal revision's RTL has no mutant on its new lines; of 16 such mutants run by
+  hand, one survives, which ignores bit 0 of UPD_INTERVAL, a bit that is always 0 at M = 2 (runs/008).
+- The worst hold path of all three revisions is a scan-in port path in functional mode, with +1.7 ps
+  (base and metal revision) and +1.8 ps (ECO revision) of slack at FF.
 - The denominator floor took 78 cells against the plan's estimate of about 50 gates, and the stage
-  after the d register kept 240 ps in the base, 10 ps short of the plan's 250 (runs/006).
+  after the d register kept 240 ps in the base, 10 ps short of the plan's 250 (runs/006). The FLOOR
+  bit's tap of the floor's compare took it from +97.6 to +82.0 ps in the metal revision (runs/008).
+- The metal revision changes the masks M1 to M5 and V1 to V4. M5 and V4 change only because one
+  rerouted net, upd_interval[7]'s QN, lost a 0.19 um jog on M5 (runs/008).
 
 ## Targets and results
 
-Figures come from run 007, `make signoff` and `make release` on a clean clone of commit abdb690
+Figures come from run 009, `make signoff` and `make release` on a clean clone of commit 7ce4b28
 (runs/README.rst lists the runs), unless the column says otherwise.
 
-| Target | Limit | Base | ECO revision | Source |
-|---|---|---|---|---|
-| Clock period, functional | 943 ps | setup slack +23.0 ps at SS | +22.3 ps | sign-off |
-| Scan shift clock, with scan_en timed | 10 ns | setup slack +6,258 ps at SS | +6,258 ps | sign-off |
-| Hold at FF, func and shift | 0 ps | +1.7 ps | +1.8 ps | sign-off |
-| Clock insertion delay at SS | at most 350 ps | 265.3 ps | 265.3 ps | scripts/clock_report.tcl |
-| Clock skew at SS | at most 80 ps | 28.8 ps | 28.8 ps | scripts/clock_report.tcl |
-| SLVT share of cells | at most 25% | 8.6% | 8.6% | scripts/vt_share.tcl |
-| Static IR drop per rail | at most 3% | 1.1% (estimate) | 1.1% (estimate) | sign-off |
-| Outline, die area | 24,980 to 24,995 um2 | 24,987 um2 (221.40 x 112.86 um) | same | sign-off, goals |
-| Core outline | 2:1 at 45% starting utilization | 217.08 x 108.54 um at 44.93% | same | scripts/check_floorplan.tcl |
-| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, straps on M8 and M9 | same | sign-off, check_floorplan |
-| Scan | full scan, 16 chains | 16 chains of 428 or 429 flops, shift simulated | chain 7 has 429 | tests/scan |
-| Forward throughput | 1 sample per cycle | 1.000 | 1.000 | bench, workload |
-| Forward latency | at most 16 cycles | 13 | 13 | bench, every run |
-| Update interval, scaled to 13 unknowns | at most 256 cycles | 254.5 (122 at 9 unknowns) | 254.5 | bench, workload |
-| Update length within its interval | at most 122 cycles | 109 | 109 | bench, workload |
-| Cells | about 50,000 | 45,802 synthesized, 52,511 placed | 46,202 synthesized, 52,607 placed | sign-off |
-| ECO cells moved | at most 2% (1,050) | - | 0 | sign-off, frozen |
-| ECO cells added | the two changes (96) | - | 96 | sign-off, frozen |
-| DRC and router violations | none | 0 in 200 drawn windows of 276, router 0 | 0 in 207 of 276, router 0 | sign-off, runs/drc_windows.rst |
+| Target | Limit | Base | ECO revision | Metal revision | Source |
+|---|---|---|---|---|---|
+| Clock period, functional | 943 ps | setup slack +23.0 ps at SS | +22.3 ps | +22.3 ps | sign-off |
+| Scan shift clock, with scan_en timed | 10 ns | setup slack +6,258 ps at SS | +6,258 ps | +6,258 ps | sign-off |
+| Hold at FF, func and shift | 0 ps | +1.7 ps | +1.8 ps | +1.7 ps | sign-off |
+| Clock insertion delay at SS | at most 350 ps | 265.3 ps | 265.3 ps | 265.3 ps | scripts/clock_report.tcl |
+| Clock skew at SS | at most 80 ps | 28.8 ps | 28.8 ps | 28.8 ps | scripts/clock_report.tcl |
+| SLVT share of cells | at most 25% | 8.6% | 8.6% | 8.6% | scripts/vt_share.tcl |
+| Static IR drop per rail | at most 3% | 1.1% (estimate) | 1.1% (estimate) | 1.1% (estimate) | sign-off |
+| Outline, die area | 24,980 to 24,995 um2 | 24,987 um2 (221.40 x 112.86 um) | same | same | sign-off, goals |
+| Core outline | 2:1 at 45% starting utilization | 217.08 x 108.54 um at 44.93% | same | same | scripts/check_floorplan.tcl |
+| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, straps on M8 and M9 | same | same, V5 to M9 held | sign-off, check_floorplan |
+| Scan | full scan, 16 chains | 16 chains of 428 or 429 flops, shift simulated | chain 7 has 429 | as ECO revision | tests/scan |
+| Forward throughput | 1 sample per cycle | 1.000 | 1.000 | 1.000 | bench, workload |
+| Forward latency | at most 16 cycles | 13 | 13 | 13 | bench, every run |
+| Update interval, scaled to 13 unknowns | at most 256 cycles | 254.5 (122 at 9 unknowns) | 254.5 | 254.5 | bench, workload |
+| Update length within its interval | at most 122 cycles | 109 | 109 | 109 | bench, workload |
+| Cells | about 50,000 | 45,802 synthesized, 52,511 placed | 46,202 synthesized, 52,607 placed | 45,842 synthesized, 52,607 placed | sign-off |
+| Cells moved after freeze | at most 2% (1,050) | - | 0 | 0 (limit 0) | sign-off, frozen |
+| Cells added after freeze | the changes | - | 96 | 0 (limit 0), 28 spare gates used | sign-off, frozen |
+| DRC and router violations | none | 0 in 200 drawn windows of 276, router 0 | 0 in 207 of 276, router 0 | 0 in 189 of 276 (35 of 48 changed), router 0 | sign-off, runs/drc_windows.rst |
 
 ## Building and testing
 
@@ -81,18 +93,19 @@ The test command, which continuous integration runs on a clean clone, is:
     make ci
 
 It runs the reference model's checks, the sign-off command on the specification lock, the design
-description, the testbench, its mutants and coverage, the four-state run of the tap-line survivor
-and its bad case, synthesis, the layout flow through global
-placement with its own checks, the floorplan check and its bad case, the equivalence proof of the
-placed netlist against the RTL, and the early sign-off of the placed design. The same function
-checks then run for the ECO revision, with its synthesis and its early sign-off. It ends with a line
-`N passed, M failed`.
+description, the testbench, its mutants and coverage, the four-state run and the scoped proof of the
+tap-line survivor with their bad cases, synthesis, the layout flow through global placement with its
+own checks, the floorplan check and its bad case, the equivalence proof of the placed netlist
+against the RTL, and the early sign-off of the placed design. The same function checks run for the
+ECO and the metal revision, with their synthesis and early sign-off, and the three revisions'
+function checks run side by side with the flow. It ends with a line `N passed, M failed`.
 
-`make signoff` rebuilds both revisions from a clean checkout to GDS (the base by flow/, then the ECO
-revision by eco/ on the routed base), proves each ECO netlist, runs the sign-off command on both
-configurations and the project's own checks on both layouts, and records the figures in
-runs/signoff.csv. `make release` then applies the release bars to both, against the figures just recorded. `make handoff` and
-`make eco-handoff` write the hand-off views of each revision (doc/integration.rst).
+`make signoff` rebuilds the three revisions from a clean checkout to GDS (the base by flow/, the ECO
+revision by eco/ on the routed base, and the metal revision by eco/ on the routed ECO revision), proves
+each netlist of the late changes, runs the sign-off command on the three configurations and the
+project's own checks on the three layouts, and records the figures in runs/signoff.csv. `make release`
+then applies the release bars to all three, against the figures just recorded. `make handoff`, `make
+eco-handoff` and `make metal-handoff` write the hand-off views of each revision (doc/integration.rst).
 
 The project needs the installed sign-off command `signoff`, the ASAP7 platform of the installed
 OpenROAD flow scripts ($FLOW_HOME), OpenROAD, Yosys, Verilator, Icarus Verilog and KLayout. The
@@ -109,10 +122,10 @@ synthesis, layout, simulation and equivalence tools and their versions are liste
 | tests/ | generated cases, unit benches, scan and reset checks, mutant proofs, bad inputs of the own checks |
 | constraints/ | SDC of the func and shift modes |
 | flow/ | floorplan, macro and pin placement, power grid, scan, placement, clock tree, routing, final and hand-off views |
-| eco/ | the two late changes: RTL and test patches, one script per change on the routed base, ECO routing |
+| eco/ | the three late changes: RTL and test patches, one script per ECO on the routed base with ECO routing, and the metal-only change on the spare gates with its routing that holds every other wire |
 | scripts/ | own checks: floorplan and scan targets, clock insertion and skew, SLVT share, scan enable, landing checks |
-| signoff/ | sign-off configurations of both revisions and the specification's locked limits |
-| designs/ | design description of the ECO revision |
+| signoff/ | sign-off configurations of the three revisions and the specification's locked limits |
+| designs/ | design descriptions of the ECO and metal revisions |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | table of runs and a record of each run that decided something |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
