@@ -57,8 +57,11 @@ Release bars (``make release``, on the same layouts)::
     signoff run signoff/txdpd.toml --release
     PASS  record       22 of 22 items passed
     SIGNOFF PASS txdpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff run signoff/txdpd_eco.toml --release
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS txdpd_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The release runs of the ECO and metal revisions had not ended when this record was written.
+The release run of the metal revision had not ended when this record was written.
 
 =====================================  ================  ================  ================
 Figure                                 Base              ECO revision      Metal revision
