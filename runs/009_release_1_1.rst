@@ -61,7 +61,14 @@ Release bars (``make release``, on the same layouts)::
     PASS  record       22 of 22 items passed
     SIGNOFF PASS txdpd_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The release run of the metal revision had not ended when this record was written.
+    signoff run signoff/txdpd_metal.toml --release
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS txdpd_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The record check compares each run's figures with the rows that make signoff had just written to
+runs/signoff.csv, and each of the 20 figures of the three runs was within its tolerance. The whole
+``make signoff`` took 3 h 50 min and ``make release`` 1 h 38 min, with two CI runs and the metal
+revision's DRC draws beside the first.
 
 =====================================  ================  ================  ================
 Figure                                 Base              ECO revision      Metal revision

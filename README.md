@@ -26,9 +26,8 @@ metal revision to release 1.0 (commit bf72564, run 007), whose two revisions kee
 and layouts: their DEFs rebuilt in run 009 have the same md5 as in run 007. `make signoff` on a
 clean clone of commit 7ce4b28 gave SIGNOFF PASS for the three configurations, signoff/txdpd.toml
 (base), signoff/txdpd_eco.toml (ECO revision) and signoff/txdpd_metal.toml (metal revision), and
-every own check passed on the three layouts. `make release` then passed the release bars on the
-base and the ECO revision against the figures just recorded (run 009); its run on the metal revision
-had not ended when this was written. The commits after 7ce4b28 change documents, run
+every own check passed on the three layouts. `make release` then passed the release bars on all
+three against the figures just recorded (run 009). The commits after 7ce4b28 change documents, run
 records and the order of the CI steps only. The RTL is frozen at commit 15be429 (doc/spec.rst, RTL
 freeze). The three late changes are patches in eco/ and scripts on the routed layouts, each proved
 equal to the frozen RTL with the changes made up to it.
