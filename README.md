@@ -21,16 +21,16 @@ doc/images/congestion.png (`make doc-congestion`).
 
 ## Status
 
-Release 1.1 is recorded in runs/009_release_1_1.rst. It adds the
-metal revision to release 1.0 (commit bf72564, run 007), whose two revisions keep their RTL, scripts
-and layouts: their DEFs rebuilt in run 009 have the same md5 as in run 007. `make signoff` on a
-clean clone of commit 7ce4b28 gave SIGNOFF PASS for the three configurations, signoff/txdpd.toml
-(base), signoff/txdpd_eco.toml (ECO revision) and signoff/txdpd_metal.toml (metal revision), and
-every own check passed on the three layouts. `make release` then passed the release bars on all
-three against the figures just recorded (run 009). The commits after 7ce4b28 change documents, run
-records and the order of the CI steps only. The RTL is frozen at commit 15be429 (doc/spec.rst, RTL
-freeze). The three late changes are patches in eco/ and scripts on the routed layouts, each proved
-equal to the frozen RTL with the changes made up to it.
+Release 1.1 was cut at commit db0d7fd, which completed runs/009_release_1_1.rst. It adds the metal
+revision to release 1.0 (commit bf72564, run 007), whose two revisions keep their RTL, scripts and
+layouts: their DEFs rebuilt in run 009 have the same md5 as in run 007. `make signoff` on a clean
+clone of commit 7ce4b28 gave SIGNOFF PASS for the three configurations, signoff/txdpd.toml (base),
+signoff/txdpd_eco.toml (ECO revision) and signoff/txdpd_metal.toml (metal revision), and every own
+check passed on the three layouts. `make release` then passed the release bars on all three against
+the figures just recorded (run 009). The commits after 7ce4b28 change documents, run records and the
+order of the CI steps only. The RTL is frozen at commit 15be429 (doc/spec.rst, RTL freeze). The
+three late changes are patches in eco/ and scripts on the routed layouts, each proved equal to the
+frozen RTL with the changes made up to it.
 
 Open points and limits of what was checked:
 
