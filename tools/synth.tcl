@@ -1,6 +1,7 @@
-# txdpd synthesis with gatesyn: gatesyn tools/synth.tcl OUT_DIR SDC THREADS RTL_FILES..
+# txdpd synthesis with gatesyn: [SYNTH_TOP=top] gatesyn tools/synth.tcl OUT_DIR SDC THREADS RTL_FILES..
 
 lassign $argv out_dir sdc_file threads
+set top [expr {[info exists ::env(SYNTH_TOP)] ? $::env(SYNTH_TOP) : "txdpd"}]
 set rtl_files [lrange $argv 3 end]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform/lib/NLDM
@@ -33,7 +34,7 @@ set_layout_estimate -figures {leak_price 0.2 aim 0.95}
 
 # Design
 # Units stay grouped in modules for the count by unit, while logic is optimised across their borders.
-read_rtl -top txdpd $rtl_files
+read_rtl -top $top $rtl_files
 set_reset_inputs rst_n
 set_keep_hierarchy -all -across
 set_register_policy keep
@@ -44,7 +45,7 @@ read_sdc -read_dir /opt/signoff $sdc_file
 synthesize -effort high -stages $out_dir/stages
 
 # Results
-write_netlist -flat -paths $out_dir/txdpd.v
+write_netlist -flat -paths $out_dir/$top.v
 write_register_record -flat $out_dir/registers.tsv
 report_results > $out_dir/results.txt
 report_design_area > $out_dir/area.txt

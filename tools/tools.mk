@@ -31,8 +31,8 @@ define equiv_job
 	{ echo "input_paths:"; \
 	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
 	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
-	  echo "verilog_design1_top: 'txdpd'"; \
-	  echo "verilog_design2_top: 'txdpd'"; \
+	  echo "verilog_design1_top: '$(or $(3),txdpd)'"; \
+	  echo "verilog_design2_top: '$(or $(3),txdpd)'"; \
 	  echo "liberty_files: [$(subst $(space),$(comma) ,$(patsubst %,'%',$(realpath $(LIBS_SS) $(LIBS_SEQ_OTHER) $(LIBS_MACRO))))]"; \
 	  echo "mode: replace"; \
 	  echo "golden_x: $$golden_x"; \
@@ -50,15 +50,15 @@ endef
 # eqcheck refuses paths through the build link and inputs in its own folder, so each proof runs in the
 # real folder and reads copies one folder below.
 # $(1) folder, $(2) netlist, $(3) ports to take off, $(4) constants, $(5) RTL (the frozen RTL if empty),
-# $(6) synthesis folder whose inner stages serve as hints (the frozen RTL's if empty)
+# $(6) synthesis folder whose inner stages serve as hints (the frozen RTL's if empty), $(7) top (txdpd if empty)
 define equiv_run
 	rm -rf $(1) && mkdir -p $(1)/in
-	$(SYNTH) ref --top txdpd $(addprefix --lib ,$(LIBS_SS) $(LIBS_MACRO)) $(addprefix --remove-port ,$(3)) \
+	$(SYNTH) ref --top $(or $(7),txdpd) $(addprefix --lib ,$(LIBS_SS) $(LIBS_MACRO)) $(addprefix --remove-port ,$(3)) \
 	    -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(or $(5),$(RTL_FILES)) > $(1)/ref.log 2>&1 \
 	    || { cat $(1)/ref.log; exit 1; }
-	$(if $(3),tclsh tools/drop_ports.tcl txdpd $(2) $(1)/in/net.v $(3),cp $(2) $(1)/in/net.v)
+	$(if $(3),tclsh tools/drop_ports.tcl $(or $(7),txdpd) $(2) $(1)/in/net.v $(3),cp $(2) $(1)/in/net.v)
 	cp -r $(or $(6),$(SYNTH_DIR))/stages $(1)/in/stages
-	$(call equiv_job,$(1),$(4))
+	$(call equiv_job,$(1),$(4),$(7))
 	(cd -P $(1) && exec $(EQUIV) --config job.yaml > eqcheck.out 2>&1); status=$$?; \
 	    if [ $$status -ne 0 ]; then tail -n 20 $(1)/eqcheck.out; echo "equivalence not proved (exit $$status)"; exit 1; fi
 	grep 'Verdict:' $(1)/eqcheck.out > $(1)/verdict.txt
@@ -115,3 +115,23 @@ $(METAL_DIR)/synth/txdpd.v: $(METAL_DIR)/synth/inputs.sha256
 
 $(METAL_DIR)/equiv/verdict.txt: $(METAL_DIR)/pnr/6_final.v $(METAL_DIR)/synth/txdpd.v
 	$(call equiv_run,$(METAL_DIR)/equiv,$<,scan_out,{scan_en: 0},$(METAL_DIR)/src/rtl/*.v,$(METAL_DIR)/synth)
+
+# Derivative at M = 3
+# Its own synthesis, the proof of the netlist that its placement wrote, and the count by unit.
+$(M3_DIR)/synth/inputs.sha256: $(M3_DIR)/src/patched FORCE
+	$(call checksum,$(M3_DIR)/src/rtl/*.v $(SDC_FUNC) tools/synth.tcl)
+
+$(M3_DIR)/synth/txdpd_m3.v: $(M3_DIR)/synth/inputs.sha256
+	mkdir -p $(@D)
+	rm -rf $(@D)/stages
+	SYNTH_TOP=txdpd_m3 $(SYNTH) tools/synth.tcl $(@D) $(SDC_FUNC) $(THREADS) $(M3_DIR)/src/rtl/*.v > $(@D)/synth.log 2>&1 \
+	    || { tail -n 30 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-6]|PROOF-001' $(@D)/synth.log > $(@D)/summary.txt
+
+$(M3_DIR)/synth/cells_by_unit.txt: $(M3_DIR)/synth/txdpd_m3.v tools/cells_by_unit.tcl
+	tclsh tools/cells_by_unit.tcl $< $(LIBS_SS) $(LIBS_MACRO) > $@.new
+	mv $@.new $@
+
+M3_PLACED_NETLIST ?= $(M3_DIR)/pnr/2_place.v
+$(M3_DIR)/equiv/place/verdict.txt: $(M3_PLACED_NETLIST) $(M3_DIR)/synth/txdpd_m3.v FORCE
+	$(call equiv_run,$(M3_DIR)/equiv/place,$<,scan_out,{scan_en: 0},$(M3_DIR)/src/rtl/*.v,$(M3_DIR)/synth,txdpd_m3)
