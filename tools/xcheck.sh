@@ -29,7 +29,7 @@ case $target in
   rtl)
     rtl_dir=${source:-$root/rtl}
     sources=("$rtl_dir"/*.v)
-    [ -s "$rtl_dir/txdpd.v" ] || fail "no txdpd.v in $rtl_dir"
+    compgen -G "$rtl_dir/txdpd*.v" > /dev/null || fail "no top (txdpd*.v) in $rtl_dir"
     ;;
   netlist)
     netlist=${source:-$root/build/pnr/6_final.v}
