@@ -3,9 +3,14 @@
 BUILD := build
 THREADS := 4
 
+# Top cell of the layout that the flow's stages build: txdpd, or txdpd_m3 for the derivative
+DESIGN_TOP ?= txdpd
+export DESIGN_TOP
+
 SYNTH_DIR := $(BUILD)/synth
 ECO_DIR := $(BUILD)/eco
 METAL_DIR := $(BUILD)/metal
+M3_DIR := $(BUILD)/m3
 EQUIV_DIR := $(BUILD)/equiv
 EQUIV_WALL_S := 3600
 
@@ -115,22 +120,22 @@ define handoff_views
 $(1)/handoff.sha256: $(1)/6_final.sha256 FORCE
 	$$(call pnr_checksum,flow/handoff.tcl $(SDC_FUNC) $(SDC_SHIFT) $(1)/6_final.sha256)
 
-$(1)/handoff/txdpd_%.lib: $(1)/handoff.sha256 | $(1)/6_final.def
+$(1)/handoff/$(DESIGN_TOP)_%.lib: $(1)/handoff.sha256 | $(1)/6_final.def
 	$$(call layout_stage,$(1),flow/handoff.tcl,handoff_$$*,VIEW_CORNER=$$*)
 
-$(1)/handoff/txdpd_shift.sdc: $(1)/handoff.sha256 | $(1)/6_final.def
+$(1)/handoff/$(DESIGN_TOP)_shift.sdc: $(1)/handoff.sha256 | $(1)/6_final.def
 	$$(call layout_stage,$(1),flow/handoff.tcl,handoff_shift,VIEW_CORNER=shift SHIFT_SDC=$(SDC_SHIFT))
 
-$(1)/handoff/txdpd.gds: $(1)/6_final.gds
+$(1)/handoff/$(DESIGN_TOP).gds: $(1)/6_final.gds
 	mkdir -p $$(@D)
 	cp $$< $$@
 endef
 
-HANDOFF_VIEWS = $(addprefix $(1)/handoff/,txdpd_SS.lib txdpd_FF.lib txdpd_shift.sdc txdpd.gds)
+HANDOFF_VIEWS = $(addprefix $(1)/handoff/$(DESIGN_TOP),_SS.lib _FF.lib _shift.sdc .gds)
 
 .PHONY: handoff
-handoff: $(call HANDOFF_VIEWS,$(BUILD)/pnr)
-$(eval $(call handoff_views,$(BUILD)/pnr))
+handoff: $(call HANDOFF_VIEWS,$(PNR_DIR))
+$(eval $(call handoff_views,$(PNR_DIR)))
 
 # Sign-off of the three revisions from a clean build: the base's layout to GDS, the ECO revision on it,
 # the metal revision on that, the sign-off command on each, the own checks on each layout and their bad
@@ -217,6 +222,29 @@ $(METAL_DIR)/src/patched: $(METAL_DIR)/src.sha256 $(ECO_DIR)/src/patched
 CLEAN_DIRS += $(METAL_DIR)
 
 include eco/metal.mk
+
+# Derivative at M = 3
+# The metal revision's sources with M = 3 and the top renamed, so that a library can hold both blocks, and
+# the derivative's own test changes.
+M3_PATCHES := m3/rtl.patch $(wildcard m3/tests.patch)
+
+.PHONY: m3-source
+m3-source: $(M3_DIR)/src/patched
+
+$(M3_DIR)/src.sha256: $(METAL_DIR)/src.sha256 FORCE
+	$(call checksum,$(METAL_DIR)/src.sha256 $(M3_PATCHES))
+
+$(M3_DIR)/src/patched: $(M3_DIR)/src.sha256 $(METAL_DIR)/src/patched
+	rm -rf $(M3_DIR)/src
+	mkdir -p $(M3_DIR)/src
+	cp -r $(addprefix $(METAL_DIR)/src/,$(ECO_COPIED)) $(M3_DIR)/src/
+	for patch in $(M3_PATCHES); do patch -s -p1 -d $(M3_DIR)/src < $$patch || exit 1; done
+	mv $(M3_DIR)/src/rtl/txdpd.v $(M3_DIR)/src/rtl/txdpd_m3.v
+	touch $@
+
+CLEAN_DIRS += $(M3_DIR)
+
+include m3/m3.mk
 
 # Sampled DRC windows and congestion picture
 # Each sign-off DRC run checks a draw of windows: the full run the default draw, and

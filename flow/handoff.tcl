@@ -12,7 +12,7 @@ if {$view_corner eq "shift"} {
   set ::clock_tree_built 1
   source $::env(SHIFT_SDC)
   set_propagated_clock [all_clocks]
-  write_sdc -no_timestamp $view_dir/txdpd_shift.sdc
+  write_sdc -no_timestamp $view_dir/${design}_shift.sdc
   exit
 }
 
@@ -39,14 +39,14 @@ set_propagated_clock [all_clocks]
 set_input_transition 0 [all_inputs]
 read_spef $build_dir/6_final.spef
 
-write_timing_model -library_name txdpd_${view_corner} $view_dir/txdpd_${view_corner}.lib
+write_timing_model -library_name ${design}_${view_corner} $view_dir/${design}_${view_corner}.lib
 
 # Views that do not depend on the corner
 if {$view_corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $view_dir/txdpd.lef
-  write_verilog $view_dir/txdpd.v
-  write_sdc -no_timestamp $view_dir/txdpd_func.sdc
-  file copy -force $build_dir/6_final.spef $view_dir/txdpd.spef
-  file copy -force $build_dir/6_final.odb $view_dir/txdpd.odb
-  file copy -force $build_dir/6_final.def $view_dir/txdpd.def
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+  write_verilog $view_dir/$design.v
+  write_sdc -no_timestamp $view_dir/${design}_func.sdc
+  file copy -force $build_dir/6_final.spef $view_dir/$design.spef
+  file copy -force $build_dir/6_final.odb $view_dir/$design.odb
+  file copy -force $build_dir/6_final.def $view_dir/$design.def
 }

@@ -88,7 +88,21 @@ foreach {west east} $capture_macros {
 # Covariance banks in two stacked columns, pins toward the lanes between
 # them; the east edge keeps room for the status pins and readback engine.
 lassign [master_size [lindex $covariance_macros 0]] bank_width bank_height
-set lane_channel [snap [expr {0.18 * $core_width}]]
+set lane_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} { continue }
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^\\?u_est[./]u_est_(lane[0-9]|vec)[./]} [$inst getName]]} {
+    set lane_area [expr {$lane_area + $area}]
+  }
+}
+set lane_share [expr {$lane_area / $cell_area}]
+set lane_channel [snap [expr {$lane_channel_ratio * $lane_share * $core_width}]]
+puts [format "lanes and register files %.1f of %.1f um2 (%.1f%%), lane channel %.3f um" \
+  $lane_area $cell_area [expr {100 * $lane_share}] $lane_channel]
 set east_room [snap [expr {0.15 * $core_width}]]
 set east_column_x [snap [expr {$core_width - $east_room - $bank_width}]]
 set west_column_x [snap [expr {$east_column_x - $lane_channel - $bank_width}]]

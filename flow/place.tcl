@@ -33,6 +33,7 @@ if {[llength [cells_under [dict get $eco_units readback]]] == 0} {
   puts "no readback cells by name, so all of u_regs gets the ECO room"
   dict set eco_units readback {^u_regs[./]}
 }
+if {$eco_free_share == 0} { set eco_units [dict create] }
 set eco_density [expr {round(100 * $place_density * (1 - $eco_free_share))}]
 set eco_boxes {}
 dict for {unit pattern} $eco_units {

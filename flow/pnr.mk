@@ -27,7 +27,7 @@ define layout_stage
 	    || { tail -n 30 $(1)/$(3).log; exit 1; }
 endef
 
-.PHONY: floorplan place ci-place check-floorplan check-floorplan-bad
+.PHONY: floorplan place ci-place check-floorplan check-floorplan-final check-floorplan-bad
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 
@@ -47,6 +47,9 @@ endef
 
 check-floorplan: $(PNR_DIR)/2_place.def $(PNR_DIR)/scan_chains.txt scripts/check_floorplan.tcl
 	$(call floorplan_check,$(PNR_DIR)/2_place.def,$(PNR_DIR)/scan_chains.txt,$(PNR_DIR)/reports/2_place_floorplan_check.txt)
+
+check-floorplan-final: $(PNR_DIR)/6_final.def $(PNR_DIR)/scan_chains.txt scripts/check_floorplan.tcl
+	$(call floorplan_check,$(PNR_DIR)/6_final.def,$(PNR_DIR)/scan_chains.txt,$(PNR_DIR)/reports/6_final_floorplan_check.txt)
 
 # The check must fail on a bank turned the wrong way.
 check-floorplan-bad: $(PNR_DIR)/2_place.def $(PNR_DIR)/scan_chains.txt scripts/check_floorplan.tcl
@@ -177,7 +180,7 @@ $(PNR_DIR)/6_gds.sha256: $(PNR_DIR)/6_final.sha256 FORCE
 	$(call pnr_checksum,flow/gds.py $(PNR_DIR)/6_final.sha256)
 
 $(PNR_DIR)/6_final.gds: $(PNR_DIR)/6_gds.sha256 | $(PNR_DIR)/6_final.def
-	klayout -zz -rd def_file=$(PNR_DIR)/6_final.def -rd top=txdpd -rd gds_file=$@ -r flow/gds.py > $(PNR_DIR)/6_gds.log 2>&1 \
+	klayout -zz -rd def_file=$(PNR_DIR)/6_final.def -rd top=$(DESIGN_TOP) -rd gds_file=$@ -r flow/gds.py > $(PNR_DIR)/6_gds.log 2>&1 \
 	    || { tail -n 20 $(PNR_DIR)/6_gds.log; exit 1; }
 
 # Own measurements on the final layout, at the slow corner

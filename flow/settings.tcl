@@ -1,9 +1,9 @@
 # txdpd layout settings, read by every stage
 
-set design txdpd
+set design [expr {[info exists ::env(DESIGN_TOP)] ? $::env(DESIGN_TOP) : "txdpd"}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set build_dir [expr {[info exists ::env(PNR_BUILD)] ? $::env(PNR_BUILD) : "build/pnr"}]
-set netlist_file [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/txdpd.v"}]
+set netlist_file [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/$design.v"}]
 set func_sdc [expr {[info exists ::env(FUNC_SDC)] ? $::env(FUNC_SDC) : "constraints/txdpd_func.sdc"}]
 set thread_count [expr {[info exists ::env(PNR_THREADS)] ? $::env(PNR_THREADS) : 4}]
 
@@ -38,6 +38,9 @@ set macro_halo 1.0
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set tap_limit 30
+# The lane channel between the covariance columns takes this share of the core width for each unit
+# share of the cell area in the two lanes and the register files (0.18 of the width at M = 2).
+set lane_channel_ratio 0.344
 
 # Layers
 set signal_layers M2-M7
@@ -55,7 +58,8 @@ set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 # Placement
 set place_density 0.60
 set port_buffer BUFx2_ASAP7_75t_R
-set eco_free_share 0.10
+# Room for late changes is kept in the base only, which the ECOs start from.
+set eco_free_share [expr {$design eq "txdpd" ? 0.10 : 0.0}]
 
 # Stage start
 proc load_stage {odb} {

@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Landing checks: specification lock, RTL bench, flow through global placement, equivalence, early sign-off,
-# and the same function and early checks for the ECO and metal revisions
+# the same function and early checks for the ECO and metal revisions, and the derivative's own flow
 set -u
 cd "$(dirname "$0")/.."
 
@@ -57,11 +57,28 @@ only=${SIGNOFF_ONLY:-lock,design,bench,mutants,coverage}
 step model python3 model/test_model.py
 step eco-source make eco-source
 step metal-source make metal-source
+step m3-source make m3-source
 
 # Function checks of the three revisions (bench, mutants, coverage), side by side with the flow below
 background function verdict build/ci/function.log signoff run signoff/txdpd.toml --only "$only"
 background eco-function verdict build/ci/eco_function.log signoff run signoff/txdpd_eco.toml --only "$only"
 background metal-function verdict build/ci/metal_function.log signoff run signoff/txdpd_metal.toml --only "$only"
+background m3-function verdict build/ci/m3_function.log signoff run signoff/txdpd_m3.toml --only "$only"
+
+# The derivative's synthesis, flow through global placement with its own checks, the outline's bad case,
+# the proof of its placed netlist and its early sign-off, beside the base's flow
+m3_flow() {
+  local part
+  for part in m3-synth m3-ci-place m3-outline-bad; do
+    echo "--- $part"
+    make "$part" || return 1
+  done
+  echo "--- m3-equivalence"
+  make m3-equiv-place M3_PLACED_NETLIST=build/m3/pnr/2_2_scan.v || return 1
+  echo "--- m3-signoff-early"
+  verdict build/ci/m3_early.log signoff run signoff/txdpd_m3.toml --early build/m3/pnr/2_2_scan.def
+}
+background m3-flow m3_flow
 
 step mutant-taps make mutant-taps
 step mutant-taps-proof make mutant-taps-proof
@@ -80,6 +97,8 @@ step metal-signoff-early verdict build/ci/metal_early.log signoff run signoff/tx
 step signoff-function collect function
 step eco-signoff-function collect eco-function
 step metal-signoff-function collect metal-function
+step m3-flow collect m3-flow
+step m3-signoff-function collect m3-function
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -1,0 +1,69 @@
+# Derivative at M = 3
+# A layout of its own, built by the base's flow stages in another folder: each stage derives the outline,
+# the macro columns and the pin regions from the derivative's netlist.
+
+M3_PNR := $(M3_DIR)/pnr
+M3_NETLIST := $(M3_DIR)/synth/txdpd_m3.v
+M3_MAKE = $(MAKE) --no-print-directory DESIGN_TOP=txdpd_m3 PNR_DIR=$(M3_PNR) NETLIST=$(M3_NETLIST) \
+    CHECK_NETLIST=$(M3_PNR)/6_final.v CHECK_CHAINS=$(M3_PNR)/scan_chains.txt
+
+.PHONY: m3-synth m3-ci-place m3-place m3-cts m3-route m3-layout m3-handoff m3-equiv-place m3-check-floorplan \
+    m3-outline-bad m3-reports m3-scan-sim m3-xcheck m3-signoff-own m3-image
+
+m3-synth: $(M3_NETLIST) $(M3_DIR)/synth/cells_by_unit.txt
+	@cat $(M3_DIR)/synth/summary.txt $(M3_DIR)/synth/cells_by_unit.txt
+
+# Stages
+m3-ci-place: m3-synth
+	$(M3_MAKE) ci-place
+
+m3-place: m3-synth
+	$(M3_MAKE) place
+
+m3-cts: m3-place
+	$(M3_MAKE) cts
+
+m3-route: m3-cts
+	$(M3_MAKE) route
+
+m3-layout: m3-synth
+	$(M3_MAKE) place final gds
+
+m3-handoff: m3-layout
+	$(M3_MAKE) handoff
+
+# The placed netlist against the derivative's RTL, with scan held off; M3_PLACED_NETLIST names another.
+m3-equiv-place: $(M3_DIR)/equiv/place/verdict.txt
+	@cat $<
+
+# Own checks on the final layout
+m3-check-floorplan: m3-layout
+	$(M3_MAKE) check-floorplan-final
+
+# The check must fail on an outline that the derivative's netlist did not give: here the placed DEF
+# loses its top twenty rows.
+m3-outline-bad: $(M3_PNR)/2_2_scan.def
+	sh tests/cases/outline_bad/make_case.sh $< $(M3_PNR)/scan_chains.txt $(M3_PNR)/outline_bad
+	$(call must_fail,PNR_BUILD=$(M3_PNR) NETLIST=$(M3_NETLIST) LAYOUT_DEF=$(M3_PNR)/outline_bad/2_place.def \
+	    SCAN_CHAINS=$(M3_PNR)/outline_bad/scan_chains.txt openroad -no_init -no_splash -exit scripts/check_floorplan.tcl,$(M3_PNR)/outline_bad/check.txt,^core_aspect *FAIL)
+
+m3-reports: m3-layout
+	$(M3_MAKE) reports
+
+m3-scan-sim: m3-layout
+	bash tests/scan/run.sh $(M3_PNR)/6_final.v $(M3_PNR)/scan_chains.txt $(M3_DIR)/scan
+
+# The derivative's copy of the four-state bench reads CAP 0xD113.
+M3_XCHECK_BENCH := XCHECK_BENCH=$(abspath $(M3_DIR))/src/tests/xcheck/xcheck_tb.sv
+
+m3-xcheck: m3-layout
+	$(M3_XCHECK_BENCH) bash tools/xcheck.sh rtl $(M3_DIR)/src/rtl $(M3_DIR)/xcheck
+	$(M3_XCHECK_BENCH) bash tools/xcheck.sh netlist $(M3_PNR)/6_final.v $(M3_DIR)/xcheck
+
+m3-signoff-own: m3-check-floorplan m3-reports m3-scan-sim m3-xcheck
+
+# The derivative's picture for the documents
+m3-image: m3-layout
+	PNR_BUILD=$(M3_PNR) IMAGE_FILE=doc/images/layout_m3.png IMAGE_WIDTH=720 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/final_image.tcl > $(M3_PNR)/doc_image.log 2>&1 \
+	    || { tail -n 20 $(M3_PNR)/doc_image.log; exit 1; }
