@@ -137,19 +137,26 @@ HANDOFF_VIEWS = $(addprefix $(1)/handoff/$(DESIGN_TOP),_SS.lib _FF.lib _shift.sd
 handoff: $(call HANDOFF_VIEWS,$(PNR_DIR))
 $(eval $(call handoff_views,$(PNR_DIR)))
 
-# Sign-off of the three revisions from a clean build: the base's layout to GDS, the ECO revision on it,
-# the metal revision on that, the sign-off command on each, the own checks on each layout and their bad
-# cases. The sign-off figures are recorded in runs/signoff.csv.
+# Sign-off from a clean build: the base's layout to GDS, the ECO revision on it, the metal revision on
+# that, and the derivative's own layout; the sign-off command on each level, the own checks on each
+# layout and their bad cases. The figures are recorded in runs/signoff.csv. LEVELS names the levels to
+# build and sign off, for example LEVELS=txdpd_m3.
+LEVELS ?= txdpd txdpd_eco txdpd_metal txdpd_m3
+LEVEL_BUILD.txdpd := synth place cts route final gds handoff
+LEVEL_BUILD.txdpd_eco := $(LEVEL_BUILD.txdpd) eco-source $(ECO_DIR)/synth/txdpd.v eco-layout eco-handoff eco-equiv
+LEVEL_BUILD.txdpd_metal := $(LEVEL_BUILD.txdpd_eco) metal-source $(METAL_DIR)/synth/txdpd.v metal-layout metal-handoff \
+    metal-equiv
+LEVEL_BUILD.txdpd_m3 := m3-source m3-layout m3-handoff
+LEVEL_OWN.txdpd := signoff-own scan-enable-report
+LEVEL_OWN.txdpd_eco := eco-signoff-own eco-paths
+LEVEL_OWN.txdpd_metal := metal-signoff-own metal-paths
+LEVEL_OWN.txdpd_m3 := m3-signoff-own m3-outline-bad m3-tree-paths
+
 .PHONY: signoff signoff-own
-signoff: synth place cts route final gds handoff eco-source $(ECO_DIR)/synth/txdpd.v eco-layout eco-handoff eco-equiv \
-    metal-source $(METAL_DIR)/synth/txdpd.v metal-layout metal-handoff metal-equiv
-	signoff run signoff/txdpd.toml --record; status=$$?; \
-	    $(MAKE) signoff-own || status=1; \
-	    signoff run signoff/txdpd_eco.toml --record || status=1; \
-	    $(MAKE) eco-signoff-own || status=1; \
-	    signoff run signoff/txdpd_metal.toml --record || status=1; \
-	    $(MAKE) metal-signoff-own || status=1; \
-	    $(MAKE) eco-paths metal-paths scan-enable-report || status=1; \
+signoff: $(foreach level,$(LEVELS),$(LEVEL_BUILD.$(level)))
+	status=0; \
+	    $(foreach level,$(LEVELS),signoff run signoff/$(level).toml --record || status=1; \
+	    $(MAKE) $(LEVEL_OWN.$(level)) || status=1; ) \
 	    exit $$status
 
 # The release bars on the three revisions, after a make signoff whose figures are recorded: a release run

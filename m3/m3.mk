@@ -8,7 +8,7 @@ M3_MAKE = $(MAKE) --no-print-directory DESIGN_TOP=txdpd_m3 PNR_DIR=$(M3_PNR) NET
     CHECK_NETLIST=$(M3_PNR)/6_final.v CHECK_CHAINS=$(M3_PNR)/scan_chains.txt
 
 .PHONY: m3-synth m3-ci-place m3-place m3-cts m3-route m3-layout m3-handoff m3-equiv-place m3-check-floorplan \
-    m3-outline-bad m3-reports m3-scan-sim m3-xcheck m3-signoff-own m3-image
+    m3-outline-bad m3-reports m3-scan-sim m3-xcheck m3-signoff-own m3-image m3-tree-paths
 
 m3-synth: $(M3_NETLIST) $(M3_DIR)/synth/cells_by_unit.txt
 	@cat $(M3_DIR)/synth/summary.txt $(M3_DIR)/synth/cells_by_unit.txt
@@ -51,7 +51,7 @@ m3-reports: m3-layout
 	$(M3_MAKE) reports
 
 m3-scan-sim: m3-layout
-	bash tests/scan/run.sh $(M3_PNR)/6_final.v $(M3_PNR)/scan_chains.txt $(M3_DIR)/scan
+	SCAN_TOP=txdpd_m3 bash tests/scan/run.sh $(M3_PNR)/6_final.v $(M3_PNR)/scan_chains.txt $(M3_DIR)/scan
 
 # The derivative's copy of the four-state bench reads CAP 0xD113.
 M3_XCHECK_BENCH := XCHECK_BENCH=$(abspath $(M3_DIR))/src/tests/xcheck/xcheck_tb.sv
@@ -67,3 +67,9 @@ m3-image: m3-layout
 	PNR_BUILD=$(M3_PNR) IMAGE_FILE=doc/images/layout_m3.png IMAGE_WIDTH=720 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/final_image.tcl > $(M3_PNR)/doc_image.log 2>&1 \
 	    || { tail -n 20 $(M3_PNR)/doc_image.log; exit 1; }
+
+# Slack into each stage of the filter's adder trees, for the record of the tree's depth
+m3-tree-paths: m3-layout
+	PNR_BUILD=$(M3_PNR) DESIGN_TOP=txdpd_m3 PATHS_REPORT=$(M3_PNR)/reports/tree_paths.txt $(PNR) m3/tree_paths.tcl \
+	    > $(M3_PNR)/tree_paths.log 2>&1 || { tail -n 20 $(M3_PNR)/tree_paths.log; exit 1; }
+	@cat $(M3_PNR)/reports/tree_paths.txt

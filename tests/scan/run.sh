@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Scan shift simulation of a netlist in Icarus Verilog, judged against the chain list.
-# Usage: tests/scan/run.sh NETLIST CHAIN_LIST BUILD_DIR
+# Usage: [SCAN_TOP=top] tests/scan/run.sh NETLIST CHAIN_LIST BUILD_DIR
 set -u
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -42,7 +42,7 @@ traced=${PIPESTATUS[0]}
 cycles=$(cat "$work/cycles.txt") || fail "no cycle count"
 
 # Build and shift
-timeout "$compile_limit" iverilog -g2005 -o "$work/sim.vvp" -s scan_tb "$root/tests/scan/scan_tb.v" \
+timeout "$compile_limit" iverilog -g2005 -DSCAN_TOP="${SCAN_TOP:-txdpd}" -o "$work/sim.vvp" -s scan_tb "$root/tests/scan/scan_tb.v" \
     "$work/netlist.v" "$work/cells.v" "${known[@]}" > "$work/compile.log" 2>&1
 status=$?
 if [ $status -ne 0 ]; then

@@ -1,5 +1,8 @@
 // Scan shift through all chains of the netlist, at 10 ns, with scan_en held high
 `timescale 1ns/1ps
+`ifndef SCAN_TOP
+`define SCAN_TOP txdpd
+`endif
 module scan_tb;
 
   localparam integer MAX_CYCLES = 4096;
@@ -14,7 +17,7 @@ module scan_tb;
   integer cycle;
   integer out_file;
 
-  txdpd dut (
+  `SCAN_TOP dut (
     .clk          (clk),
     .rst_n        (1'b1),
     .tx_in_tdata  (32'd0),
