@@ -8,7 +8,7 @@ M3_MAKE = $(MAKE) --no-print-directory DESIGN_TOP=txdpd_m3 PNR_DIR=$(M3_PNR) NET
     CHECK_NETLIST=$(M3_PNR)/6_final.v CHECK_CHAINS=$(M3_PNR)/scan_chains.txt
 
 .PHONY: m3-synth m3-ci-place m3-place m3-cts m3-route m3-layout m3-handoff m3-equiv-place m3-check-floorplan \
-    m3-outline-bad m3-reports m3-scan-sim m3-xcheck m3-signoff-own m3-image m3-tree-paths
+    m3-outline-bad m3-reports m3-scan-sim m3-xcheck m3-signoff-own m3-image m3-tree-paths m3-congestion
 
 m3-synth: $(M3_NETLIST) $(M3_DIR)/synth/cells_by_unit.txt
 	@cat $(M3_DIR)/synth/summary.txt $(M3_DIR)/synth/cells_by_unit.txt
@@ -42,8 +42,8 @@ m3-check-floorplan: m3-layout
 
 # The check must fail on an outline that the derivative's netlist did not give: here the placed DEF
 # loses its top twenty rows.
-m3-outline-bad: $(M3_PNR)/2_2_scan.def
-	sh tests/cases/outline_bad/make_case.sh $< $(M3_PNR)/scan_chains.txt $(M3_PNR)/outline_bad
+m3-outline-bad: m3-ci-place
+	sh tests/cases/outline_bad/make_case.sh $(M3_PNR)/2_2_scan.def $(M3_PNR)/scan_chains.txt $(M3_PNR)/outline_bad
 	$(call must_fail,PNR_BUILD=$(M3_PNR) NETLIST=$(M3_NETLIST) LAYOUT_DEF=$(M3_PNR)/outline_bad/2_place.def \
 	    SCAN_CHAINS=$(M3_PNR)/outline_bad/scan_chains.txt openroad -no_init -no_splash -exit scripts/check_floorplan.tcl,$(M3_PNR)/outline_bad/check.txt,^core_aspect *FAIL)
 
@@ -73,3 +73,11 @@ m3-tree-paths: m3-layout
 	PNR_BUILD=$(M3_PNR) DESIGN_TOP=txdpd_m3 PATHS_REPORT=$(M3_PNR)/reports/tree_paths.txt $(PNR) m3/tree_paths.tcl \
 	    > $(M3_PNR)/tree_paths.log 2>&1 || { tail -n 20 $(M3_PNR)/tree_paths.log; exit 1; }
 	@cat $(M3_PNR)/reports/tree_paths.txt
+
+# The derivative's congestion map from a global route of its final layout
+m3-congestion: m3-layout flow/congestion_image.tcl
+	@mkdir -p $(M3_DIR)/congestion
+	PNR_BUILD=$(M3_PNR) PNR_THREADS=$(THREADS) CONGESTION_DIR=$(M3_DIR)/congestion \
+	    IMAGE_FILE=doc/images/congestion_m3.png IMAGE_WIDTH=720 QT_QPA_PLATFORM=offscreen \
+	    openroad -no_init -exit flow/congestion_image.tcl > $(M3_DIR)/congestion/congestion.log 2>&1 \
+	    || { tail -n 20 $(M3_DIR)/congestion/congestion.log; exit 1; }
