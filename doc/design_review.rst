@@ -186,6 +186,80 @@ revision before its script was written, and these cases changed the plan of the 
        V4), and the frozen layers are the others.
      - sign-off frozen, layers V5 to M9 with 0 changes (run 009)
 
+Derivative at M = 3
+-------------------
+
+The plan's section on the derivative txdpd_m3 was reviewed in the same way before the derivative was
+built. Each finding was fixed in the plan, and the specification carries the fix. The last column
+names what covers each finding in run 010, the derivative's first full pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - serious
+     - At M = 3 each rail's adder tree sums 12 products, which needs four adder levels in the three
+       tree stages that held three levels at M = 2. The only routed trial at M = 3 predates the late
+       changes. A fourth stage would make the latency 14 cycles, and the DC term's delay of five
+       stages and the reset minimum of 16 cycles would then each be one cycle short.
+     - The plan counts 12 products and keeps three tree stages while routed timing allows. If a stage
+       is added, the latency, the DC term's delay and the reset minimum each grow by one cycle, and
+       the specification and interface give the new figures.
+     - routed timing of each tree stage at SS in run 010 (make m3-tree-paths): the total, which
+       takes the fourth level, keeps +48.4 ps; bench at M = 3, latency 13 cycles and case swap
+   * - D2
+     - serious
+     - The metal revision's tests hold M = 2 constants: CAP 0xD112, c at 0x50 and 0x51, the first
+       UPD_INTERVAL at A + 149, an update within 122 cycles and chains of 428 or 429 flops. At M = 3
+       the first CAP read fails, and a write of the LO-leakage term changes coefficient 8, a tap-2
+       coefficient.
+     - Model, bench and tests take every M-dependent constant from the build parameter or from the
+       derivative's own test patch. The specification, interface and integration notes give the
+       M = 3 values (CAP 0xD113, coefficients 0x40 to 0x59).
+     - the derivative's test patch (m3/tests.patch): bench at M = 3 on RTL and netlist, with c
+       written and read back at 0x58 and 0x59, and CAP read as 0xD113
+   * - D3
+     - minor
+     - The plan's early estimate of 195 cycles for an update at M = 3 disagrees with the 184 cycles
+       that the specification projects from the 109 measured at M = 2.
+     - The plan takes the specification's 184 cycles.
+     - sustained run of run 010 at 13 unknowns, figures update_cycles and update_interval_cycles
+       (spec.rst, Derivative at M = 3)
+   * - D4
+     - minor
+     - An interval of 256 cycles is 0x0100, the first that sets bit 8 of UPD_INTERVAL. A FLOOR
+       qualifier or interval counter that read only bits 7:0 would hold FLOOR at 0 at M = 3, and the
+       released tests only saw 122.
+     - Noted in the specification and interface. FLOOR's qualifier reads all 16 bits (M2).
+     - directed test at M = 3: UPD_INTERVAL reads 0x0100, and FLOOR reads 1 under a negative DELTA
+   * - D5
+     - minor
+     - An outline that is fixed only after the first full pass could be resized around a failure.
+     - The outline is derived from the derivative's netlist before its first placement, and the
+       floorplan check holds it from then on. The goal on die_area_um2 joins the derivative's limits
+       after its first full pass.
+     - floorplan check in CI on the derivative (make m3-ci-place), passed on the placement of run 010
+       (231.660 x 115.830 um, 44.84%); its bad case make m3-outline-bad (the placed layout without
+       its top twenty rows), not yet run; the die_area_um2 goal once it joins the limits
+   * - D6
+     - minor
+     - The plan gave 23 entries to every bank, but with T = 91 bank 3 holds 22.
+     - Text corrected: banks 0 to 2 hold 23 entries and bank 3 holds 22.
+     - bench at M = 3: covariance addressing of the last entry of each bank (entries 88 to 90 at
+       address 22 of banks 0 to 2, entry 87 at address 21 of bank 3)
+   * - D7
+     - minor
+     - The derivative's LEF, Liberty and GDS would carry the top cell name txdpd for a block of
+       another size, so one library could not hold both blocks.
+     - The derivative's top module and every view are named txdpd_m3.
+     - hand-off views named txdpd_m3 (make m3-handoff)
+
 Mutant survivors
 ----------------
 

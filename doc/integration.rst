@@ -2,7 +2,8 @@ Integration notes
 =================
 
 txdpd is delivered as a hard block for the transmit chain, one instance per chain. These notes give
-what the chip needs to place, connect, time and test it. Ports, packets and registers are in
+what the chip needs to place, connect, time and test it. They also cover txdpd_m3, the derivative at
+memory depth M = 3, which the chip can use in place of txdpd. Ports, packets and registers are in
 interface.rst, and spec.rst describes the function.
 
 Views
@@ -16,6 +17,13 @@ and their places, the base layers and the upper metal (V5 to M9) are those of th
 three are interchangeable in the floorplan of the chip. ``make handoff``, ``make eco-handoff`` and
 ``make metal-handoff`` write the views into build/pnr/handoff/, build/eco/pnr/handoff/ and
 build/metal/pnr/handoff/. ``make signoff`` builds all three from a clean checkout and signs them off.
+
+The derivative txdpd_m3 is a fourth deliverable. It is the metal revision's function at M = 3 in a
+layout of its own, so it is not interchangeable with the revisions in the floorplan of the chip.
+``make m3-handoff`` writes its views into build/m3/pnr/handoff/, with txdpd_m3 in place of txdpd in
+every name below (txdpd_m3.gds, txdpd_m3.lef, txdpd_m3_SS.lib, txdpd_m3_FF.lib, txdpd_m3.v,
+txdpd_m3.spef, txdpd_m3_func.sdc, txdpd_m3_shift.sdc, txdpd_m3.odb, txdpd_m3.def). Its top cell,
+Liberty library and module are named txdpd_m3 too, so one library can hold both blocks.
 
 ==================  =========================================================================
 View                Content
@@ -39,22 +47,34 @@ what the block was closed against, so a parent that keeps to them meets those ar
 constraints derate them by 10% where cells take 5%. The ECO scripts (eco/) and the run records
 (runs/) belong to the hand-off, since the ECO and metal revisions are defined by them.
 
-The revisions have the same ports, pins and timing budgets. They differ in these registers
-(interface.rst has the full map):
+The revisions have the same ports, pins and timing budgets, and the derivative has the same ports and
+budgets. They differ in these registers (interface.rst has the full map):
 
-================================  ======  ============  ==============
-Register field                    Base    ECO revision  Metal revision
-================================  ======  ============  ==============
-STATUS bit 15, CLIP (sticky)      0       yes           yes
-STATUS bit 7, FLOOR (live)        0       0             yes
-CAP bits 7:4, REV                 0       0             1
-Denominator floor in the update   no      yes           yes
-================================  ======  ============  ==============
+================================  ======  ============  ==============  ============
+Register field                    Base    ECO revision  Metal revision  txdpd_m3
+================================  ======  ============  ==============  ============
+STATUS bit 15, CLIP (sticky)      0       yes           yes             yes
+STATUS bit 7, FLOOR (live)        0       0             yes             yes
+CAP bits 7:4, REV                 0       0             1               1
+CAP bits 3:0, M                   2       2             2               3
+Last coefficient register         0x51    0x51          0x51            0x59
+Denominator floor in the update   no      yes           yes             yes
+================================  ======  ============  ==============  ============
 
 Firmware tells the revisions apart by REV and by a clip that sets CLIP. The port cells and wires are
 the same in the ECO and the metal revision, but the rerouted nets change some parasitics, and the two
 revisions' timing models differ by a few picoseconds in some tables. Each revision is timed at the
 chip with its own views.
+
+The derivative's outline is larger. Its pins sit on the same edges and layers as in the revisions,
+and their positions follow its own edges.
+
+=============  =====================  =====================
+Outline        txdpd                  txdpd_m3
+=============  =====================  =====================
+die            221.40 x 112.86 um     235.980 x 120.150 um
+core           217.08 x 108.54 um     231.660 x 115.830 um
+=============  =====================  =====================
 
 Clocking
 --------
@@ -63,7 +83,9 @@ clk enters at the middle of the north edge. The block's clock tree has an insert
 200 to 270 ps at SS (runs/ gives the figure of the current layout), and the port budgets count from
 the mean arrival of the clock at the port registers. The CFR and DAC-interface neighbors launch and
 capture on the same clock spine with no retiming FIFO, so the chip's spine must deliver clk to this
-block's pin with the same latency, within the skew that the neighbors' budgets allow.
+block's pin with the same latency, within the skew that the neighbors' budgets allow. The derivative
+has a clock tree of its own on its larger die, held to the same limits of 350 ps insertion delay and
+80 ps skew, and its runs give its figure.
 
 =============  =========  ========  ==================================================
 Interface      Edge       Budget    Meaning
@@ -80,8 +102,9 @@ Reset
 -----
 
 rst_n is asynchronous, active low, and must stay low for at least 16 clock cycles with the clock
-running. The block synchronizes it in two stages, so its release may come at any time. The block is
-in reset three edges after rst_n falls, and tx_in_tready rises three edges after it rises.
+running, in txdpd and txdpd_m3 alike. The block synchronizes it in two stages, so its release may come
+at any time. The block is in reset three edges after rst_n falls, and tx_in_tready rises three edges
+after it rises.
 
 Power
 -----
@@ -101,8 +124,9 @@ scan_out[i] on the north edge. build/pnr/scan_chains.txt lists each chain's flop
 kit's scan flops have an inverting output, so each chain passes data true or inverted by its number of
 inversions, which the chain list and tests/scan/ give. The ECO revision's list is
 build/eco/pnr/scan_chains.txt: its chain 7 holds the clip flag and is one flop longer (429). The metal
-revision adds no flop and keeps the ECO revision's chains. The clock gates take scan_en as their test
-enable and are open during shift. The first stage of the reset synchronizer is the only register
+revision adds no flop and keeps the ECO revision's chains. The derivative's list is
+build/m3/pnr/scan_chains.txt, with 16 chains of 523 or 524 flops. The clock gates take scan_en as their
+test enable and are open during shift. The first stage of the reset synchronizer is the only register
 outside the chains.
 
 The parent must drive scan_en, scan_in[15:0] and clk for test, and read scan_out[15:0]. Each of them

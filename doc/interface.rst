@@ -7,6 +7,9 @@ command words that ride in the idle slots of TX in and with readback packets on 
 Every input goes straight into a register and every output comes straight from one. A sample carries
 16-bit I in bits 15:0 and 16-bit Q in bits 31:16.
 
+The derivative txdpd_m3 has the same ports and streams at memory depth M = 3, where the three revisions
+of txdpd have M = 2. Where a figure below depends on M, both values are given.
+
 Ports
 -----
 
@@ -95,7 +98,7 @@ are ignored.
 =======  ============  ====  ========  ===========================================================
 Address  Name          Acc.  Reset     Function
 =======  ============  ====  ========  ===========================================================
-0x00     CAP           RO    below     bits 3:0 M (2), bits 7:4 REV, bits 15:8 0xD1
+0x00     CAP           RO    below     bits 3:0 M (2 or 3), bits 7:4 REV, bits 15:8 0xD1
 0x01     CTRL          RW    0x0000    bit 0 LOOP, bit 1 CAPTURE (write 1), bit 2 ESTIMATE (write 1)
 0x02     STATUS        RO    0x0000    state and sticky bits, below; a read clears the sticky bits
 0x03     SWAP          WO    -         a write of any value requests a swap
@@ -114,14 +117,28 @@ Address  Name          Acc.  Reset     Function
 =======  ============  ====  ========  ===========================================================
 
 CAP is a constant. REV is the revision number: 0 in the base and the ECO revision, 1 in the metal
-revision, so CAP reads 0xD102 in the first two and 0xD112 in the metal revision.
+revision, so CAP reads 0xD102 in the first two and 0xD112 in the metal revision. The derivative has
+the metal revision's REV at M = 3.
 
-Coefficient i runs from 0 to 4M (0x40 to 0x51 at M = 2). COEF_RE(0) resets to 0x4000 (1.0) and all
-others to 0. CTRL bits 1 and 2 read as 0. The CAPTURE and ESTIMATE requests are ignored while LOOP is
-set and while HOLD is set. The data of LAMBDA_SHIFT is read as unsigned.
+==============  ===  ===  ======
+Block           M    REV  CAP
+==============  ===  ===  ======
+base            2    0    0xD102
+ECO revision    2    0    0xD102
+metal revision  2    1    0xD112
+txdpd_m3        3    1    0xD113
+==============  ===  ===  ======
+
+Coefficient i runs from 0 to 4M in the order of the regressor (spec.rst, Model), so the coefficients
+take 0x40 to 0x51 at M = 2 and 0x40 to 0x59 at M = 3. The DC term c is the last of them, at 0x50 and
+0x51 at M = 2 and at 0x58 and 0x59 at M = 3. At M = 3, 0x50 and 0x51 hold coefficient 8, the a1 of tap
+2, so a write meant for c at its M = 2 address changes a memory tap instead. Above the last coefficient
+the addresses are unused. COEF_RE(0) resets to 0x4000 (1.0) and all others to 0. CTRL bits 1 and 2 read
+as 0. The CAPTURE and ESTIMATE requests are ignored while LOOP is set and while HOLD is set. The data of
+LAMBDA_SHIFT is read as unsigned.
 
 STATUS bits. The column Since gives the first revision that has the bit, and in an earlier revision
-the bit reads 0, as bit 14 does in all three.
+the bit reads 0, as bit 14 does in all three. txdpd_m3 has every bit of the metal revision.
 
 ====  ==========  =====  ========================================================================
 Bit   Name        Since  Meaning
@@ -159,18 +176,21 @@ floor, by the same signed compare d < 0x0001_0000 (0.25 in Q14.18) that selects 
 not. Firmware reads it to see whether the floor engaged in the latest update. The bit is live, not
 sticky: a STATUS word carries FLOOR as it stands in the cycle of the read, and a read clears nothing.
 
-The d register has no reset, so FLOOR is qualified by UPD_INTERVAL. It reads 0 while UPD_INTERVAL
-reads 0, which is from reset until the first update interval since reset has been measured. After
-reset FLOOR is therefore 0, even when d still holds a value below the floor from before the reset,
+The d register has no reset, so FLOOR is qualified by UPD_INTERVAL, all 16 bits of it. UPD_INTERVAL
+reads 0x007A (122) at M = 2 and 0x0100 (256) at M = 3, where only bit 8 is set. FLOOR reads 0 while
+UPD_INTERVAL reads 0, which is from reset until the first update interval since reset has been measured.
+After reset FLOOR is therefore 0, even when d still holds a value below the floor from before the reset,
 and no STATUS word carries an unknown bit while d is still unknown after power-up.
 
-In manual mode at M = 2, let edge A accept the ESTIMATE command word. The d register takes d of update
-n (n = 0 for the first) at edge A + 85 + 122n, and UPD_INTERVAL takes its first value at edge A + 149.
-As for CLIP, a STATUS read counts in the cycle before its word is on status_data. The read in the cycle
-that ends with a load of d therefore returns FLOOR of the old d, and the read in the next cycle that of
-the new d. In the first block after reset, the first read that can return FLOOR set is the one in the
-cycle after edge A + 149, which is also the first read that returns UPD_INTERVAL. After the last update
-of a block, d and FLOOR stay as they are until the next block or a reset.
+In manual mode at M = 2, let edge A accept the ESTIMATE command word. The d register takes d of update n
+(n = 0 for the first) at edge A + 85 + 122n, and UPD_INTERVAL takes its first value at edge A + 149. At
+M = 3 these edges are A + 156 + 256n and A + 306, because the block's set-up writes 46 entry pairs of
+DELTA*I instead of 23 and each update reaches d later. As for CLIP, a STATUS read counts in the cycle
+before its word is on status_data. The read in the cycle that ends with a load of d therefore returns
+FLOOR of the old d, and the read in the next cycle that of the new d. In the first block after reset,
+the first read that can return FLOOR set is the one in the cycle after edge A + 149 (A + 306 at M = 3),
+which is also the first read that returns UPD_INTERVAL. After the last update of a block, d and FLOOR
+stay as they are until the next block or a reset.
 
 Manual capture and estimation
 -----------------------------
@@ -180,7 +200,8 @@ captured (A after reset). Its first sample is the first sample accepted after th
 CAPTURE request during a capture or a block is ignored. A write with bit 2 set starts a block on the
 last captured set if that set is fresh, otherwise it sets STALE and does nothing. A block ends with
 the correction and a swap, which make both sets stale. ESTIMATING clears only after that swap has
-been made.
+been made. The first M-1 samples of a set only fill the taps, so a block makes 255 updates at M = 2
+and 254 at M = 3.
 
 Requests that meet
 ------------------
@@ -213,10 +234,10 @@ Scan
 ----
 
 With scan_en high and clk at 100 MHz, every register but the reset synchronizer's first stage shifts
-from scan_in[i] to scan_out[i] in 16 chains of 428 or 429 flops. The flops of the kit's scan cells
-have an inverting output, so a chain passes its data true or inverted according to the number of
-inversions along it, which the chain list of the layout gives. With scan_en low, scan_out shows the
-last register of each chain, which may be unknown after reset until that register is written.
+from scan_in[i] to scan_out[i] in 16 chains of 428 or 429 flops (523 or 524 in txdpd_m3). The flops of
+the kit's scan cells have an inverting output, so a chain passes its data true or inverted according to
+the number of inversions along it, which the chain list of the layout gives. With scan_en low, scan_out
+shows the last register of each chain, which may be unknown after reset until that register is written.
 
 Reset
 -----

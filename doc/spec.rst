@@ -25,9 +25,10 @@ unknowns, ordered as its regressor::
     phi = [ x(n), q(n), conj(x(n)), conj(q(n)), x(n-1), ..., conj(q(n-M+1)), 1 ]
 
 Coefficient i is the one that multiplies phi_i: index 4m is a1 (direct, on x), 4m+1 is a3 (direct, on
-q), 4m+2 is b1 (conjugate, on x), 4m+3 is b3 (conjugate, on q), and index 4M is c. The build parameter
-M is 2 (accepted range 2 to 4), so N = 9. M was set at the first synthesis to come nearest the planned
-50,000 cells (Units and size).
+q), 4m+2 is b1 (conjugate, on x), 4m+3 is b3 (conjugate, on q), and index 4M is c. The build parameter M
+is 2 (accepted range 2 to 4), so N = 9. M was set at the first synthesis to come nearest the planned
+50,000 cells (Units and size). The derivative txdpd_m3 builds the metal revision's RTL at M = 3,
+so N = 13 (Derivative at M = 3).
 
 Number formats
 --------------
@@ -203,10 +204,10 @@ therefore goes on air whole, and only corrections measured under it are added to
 Covariance banks and schedule
 -----------------------------
 
-The upper triangle of P has T = N(N+1)/2 entries (45 at M = 2), numbered row by row. Entry t is kept in
-bank t mod 4 at address t div 4, with real and imaginary parts in separate 64 x 28 macros. Each of the
-four banks has an A and a B copy. Each update reads one copy and writes the other, so no single-port
-macro is read and written in one cycle, and the next update reads the copy just written.
+The upper triangle of P has T = N(N+1)/2 entries (45 at M = 2, 91 at M = 3), numbered row by row. Entry
+t is kept in bank t mod 4 at address t div 4, with real and imaginary parts in separate 64 x 28 macros.
+Each of the four banks has an A and a B copy. Each update reads one copy and writes the other, so no
+single-port macro is read and written in one cycle, and the next update reads the copy just written.
 
 An update is started every INTERVAL cycles: 122 at M = 2 (256 at M = 3, 438 at M = 4). The interval
 may grow at most with N^2 from 256 cycles at N = 13, which allows 122.7 at M = 2. Its phases are g = P*phi on both lanes (one entry a cycle,
@@ -240,30 +241,32 @@ Units and size
 
 The first synthesis counted 46,024 cells at M = 2, 55,042 at M = 3 and 64,604 at M = 4, with the
 synthesis script of tools/ at the slow corner (runs/ gives the run), so M = 2 was chosen. The estimator
-came out larger than planned, mostly in its register files, where the scatter lane's 48-bit partial
-sums share storage with g. The counts below are of the M = 2 netlist of the frozen RTL, before scan and
-placement (45,802 cells, run 004).
+came out larger than planned, mostly in its register files, where the scatter lane's 48-bit partial sums
+share storage with g. The counts below are of the M = 2 netlist of the frozen RTL, before scan and
+placement (45,802 cells, run 004), and of the derivative's netlist at M = 3 (55,034 cells, synthesis of
+the derivative, run 010). The derivative is built from the metal revision's RTL, so its counts include
+the late changes.
 
-=================  ==============================================================  =======  ======
-Unit               Function                                                         Plan     M = 2
-                                                                                    (M = 3)
-=================  ==============================================================  =======  ======
-u_rx_decode        TX in register, splits samples from command words                1,000    115
-u_regs             registers, loop control, readback engine, status stream          2,500    1,326
-u_basis            x12, m2 and q12, pipelined                                       2,500    1,319
-u_taps             delay line of x12 and q12                                        800      96
-u_filter           8M multipliers, rounding, adder trees, DC add                    13,000   7,047
-u_sat              output saturator and TX out register                             600      284
-u_coef             shadow and active banks, update port, swap                       3,000    3,603
-u_capture          capture control, alignment counter, six capture macros           1,200    997
-u_est/u_est_seq    estimator sequencer, regressor load, covariance bank port        3,000    2,235
-u_est/u_est_lane*  two complex MAC lanes, 28 x 18 bits into 48-bit accumulators     16,000   16,255
-u_est/u_est_vec    register files for g, phi, k and w                               3,500    7,228
-u_est/u_recip      reciprocal unit                                                  2,500    1,918
-u_est, other       covariance bank multiplexers, clock gate                         -        2,872
-top, other         reset synchronizer, glue                                         -        507
-Total                                                                               49,600   45,802
-=================  ==============================================================  =======  ======
+=================  ==============================================================  =======  ======  ======
+Unit               Function                                                        Plan     M = 2   M = 3
+                                                                                   (M = 3)
+=================  ==============================================================  =======  ======  ======
+u_rx_decode        TX in register, splits samples from command words               1,000    115     115
+u_regs             registers, loop control, readback engine, status stream         2,500    1,326   1,436
+u_basis            x12, m2 and q12, pipelined                                      2,500    1,319   1,311
+u_taps             delay line of x12 and q12                                       800      96      193
+u_filter           8M multipliers, rounding, adder trees, DC add                   13,000   7,047   10,460
+u_sat              output saturator and TX out register                            600      284     160
+u_coef             shadow and active banks, update port, swap                      3,000    3,603   4,937
+u_capture          capture control, alignment counter, six capture macros          1,200    997     1,024
+u_est/u_est_seq    estimator sequencer, regressor load, covariance bank port       3,000    2,235   2,275
+u_est/u_est_lane*  two complex MAC lanes, 28 x 18 bits into 48-bit accumulators    16,000   16,255  17,426
+u_est/u_est_vec    register files for g, phi, k and w                              3,500    7,228   9,748
+u_est/u_recip      reciprocal unit                                                 2,500    1,918   1,853
+u_est, other       covariance bank multiplexers, clock gate                        -        2,872   3,239
+top, other         reset synchronizer, glue                                        -        507     857
+Total                                                                              49,600   45,802  55,034
+=================  ==============================================================  =======  ======  ======
 
 Floorplan
 ---------
@@ -325,6 +328,9 @@ ECO revision    0    the base with the denominator floor and the sticky clip fla
 metal revision  1    the ECO revision with the FLOOR status bit and the revision number
 ==============  ===  ==============================================================================
 
+The derivative txdpd_m3 has the metal revision's RTL at M = 3 and REV = 1, so CAP tells it apart by its
+M field (Derivative at M = 3).
+
 Two changes follow netlist freeze. Together they make the ECO revision, which is built as scripts on
 the routed database of the base (eco/), with the clock tree frozen and at most 2% of the instances
 moved. Each change is also a patch of the RTL in eco/, which make applies to a copy under build/eco,
@@ -380,3 +386,94 @@ RTL freeze
 The RTL was frozen at commit 15be429, after the first whole sign-off of the layout. The base revision's
 RTL stays as it is from then on, and the late changes come as ECOs on its routed database. The outline is fixed with the freeze: the core is 217.08 x 108.54 um (4,020 sites by 402
 rows, 23,562 um2), placed 2.16 um inside a die of 221.40 x 112.86 um (24,987 um2).
+
+Derivative at M = 3
+-------------------
+
+txdpd_m3 is the block at the memory depth that the estimator was planned for. The revisions run at M = 2
+with 9 unknowns and an update interval of 122 cycles, within a bound scaled down from the 256 cycles set
+for 13 unknowns. The derivative builds M = 3, so the 256-cycle interval is measured, not scaled. It is a
+new layout, not an ECO. Its ports, clock, modes, port budgets and 22 macros are those of the revisions,
+and it has an outline and a sign-off configuration of its own (signoff/txdpd_m3.toml).
+
+Its RTL is the metal revision's with M = 3 and the top module renamed txdpd_m3. ``make m3-source``
+builds it under build/m3/src from the metal revision's sources, m3/rtl.patch and the derivative's own
+test changes in m3/tests.patch, with the top in rtl/txdpd_m3.v. The frozen RTL and the three revisions
+stay as released. The figures that change with M are these:
+
+================================  ==================  ==================
+Figure                            revisions (M = 2)   txdpd_m3 (M = 3)
+================================  ==================  ==================
+unknowns N                        9                   13
+covariance entries T              45                  91
+filter multipliers                16                  24
+products in each rail's tree      8                   12
+update interval (cycles)          122                 256
+update length, schedule (cycles)  109                 184
+updates a capture set             255                 254
+coefficient registers             0x40 to 0x51        0x40 to 0x59
+CAP                               0xD102 or 0xD112    0xD113
+scan chains                       16 of 428 or 429    16 of 523 or 524
+================================  ==================  ==================
+
+Memories. Entry t of the covariance stays in bank t mod 4 at address t div 4. With T = 91, banks 0 to 2
+hold 23 entries (addresses 0 to 22) and bank 3 holds 22 (addresses 0 to 21), so each of the same sixteen
+64x28 macros uses at most 23 of its 64 words. The capture sets keep 256 samples in the six 256x32
+macros. The register files of g, phi, k and w grow from 9 to 13 entries, and the scatter lane's partial
+sums with them.
+
+Schedule. The phases of Covariance banks and schedule give 184 cycles from an update's start to its last
+covariance write at M = 3, within the interval of 256 cycles. UPD_INTERVAL then reads 0x0100, the first
+interval that sets bit 8, and FLOOR's qualifier reads all 16 bits of it. The sustained run measures
+184 cycles in each 256-cycle interval (run 010).
+
+Forward path. Each rail's adder tree sums 4M = 12 products, so the three tree stages hold four adder
+levels where they held three at M = 2. The forward latency stays 13 cycles, with the DC term's delay of
+five stages, as long as the routed layout keeps the tree's worst path within the clock
+(design_review.rst, D1). The synthesis estimate of run 010 meets the clock with 50 ps to spare, and its
+latest path runs from a u_taps history register to a u_filter product register, through a multiplier and
+not through the tree. If the tree needs a fourth stage, the latency becomes 14 cycles (within the 16
+that the loopback alignment assumes), the DC term's delay and the minimum reset length each grow by one
+cycle, and this page and interface.rst will give the new figures.
+
+Reset. The minimum reset length stays 16 cycles. It covers the synchronizer and the reset register (3
+cycles) and the longest pipeline whose valid bits must clear, which is the 13-cycle forward path at both
+depths. The estimator's pipelines do not grow with M, and its sequencer returns to idle in the first
+cycle of the internal reset.
+
+Scan. Synthesis gives 8,371 registers and the placement adds none. Every register but the synchronizer's
+first stage is scanned, so the 16 chains hold 8,370 flops, 523 or 524 each in the placement of run 010
+(build/m3/pnr/scan_chains.txt).
+
+Outline. flow/floorplan.tcl derives the outline from the derivative's netlist before its first
+placement, in the steps of the base's derivation (Floorplan), and the floorplan check holds it from then
+on. The die area joins the derivative's limits as a goal on die_area_um2 once its first full pass is
+through.
+
+================================  ======================  ======================
+Step                              txdpd                   txdpd_m3
+================================  ======================  ======================
+standard cells after scan swap    7,074 um2               8,520.2 um2
+macros                            3,511 um2               3,511.2 um2
+core needed at 45%                23,524 um2              26,736.4 um2
+rows of 0.27 um                   402, 108.54 um          429, 115.830 um
+width, sites of 0.054 um          217.08 um, 4,020        231.660 um, 4,290
+core area                         23,562 um2              26,833.2 um2
+starting utilization              44.93%                  44.84%
+die, 2.16 um margin               221.40 x 112.86 um      235.980 x 120.150 um
+die area                          24,987 um2              28,353.0 um2
+================================  ======================  ======================
+
+The derivative's cells are 7,910.0 um2 from synthesis and 610.2 um2 of growth in the scan swap. Its
+needed core gives a height of 115.62 um for a 2:1 rectangle, which rounds up to 429 rows.
+
+Floorplan. The regions are the base's, scaled to the outline, and the capture pairs stay in the
+south-west as in the base. The covariance columns start at x = 129.492 um (west, MY) and 184.464 um
+(east, R0) from the die's lower-left corner. The lane channel between them is 0.344 x s x W wide, with s
+the share of the cell area in the two lanes and u_est_vec and W the core width. At M = 2, s = 52.3%
+gives 39.096 um, the base's 18% of the width, and at M = 3, s = 50.6% gives 40.338 um. The derivative
+keeps no ECO rooms, because its RTL already has the late changes, and it spreads the 32 spare groups as
+the base does.
+
+Names. The top module and every hand-off view are named txdpd_m3, so that a library can hold both blocks
+(integration.rst).
