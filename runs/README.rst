@@ -5,7 +5,8 @@ Each row is a run that decided something. Slacks are at SS (setup) and FF (hold)
 overflow is the global router's count over the real tracks; DRC is the kit deck's count as sign-off
 reads it, with the stock classes left out. A record of each run is in the file named in the first
 column. runs/signoff.csv holds the figures that run 009 recorded for the three revisions (rows
-txdpd, txdpd_eco and txdpd_metal), against which every later sign-off run is compared. The rows of
+txdpd, txdpd_eco and txdpd_metal) and run 010 for the derivative (rows txdpd_m3), against which every
+later sign-off run is compared. The rows of
 runs 007 and 009 give the base, and the figures of the other revisions are in their records.
 
 =============================  ==================  ======  =====  =====  ========  ======  ============
@@ -20,6 +21,7 @@ Run                            Stage reached       WNS     TNS    Hold   Overflo
 007_release_1_0                both, SIGNOFF PASS  +23.0   0      +1.7   0         0       7,643 cells
 008_metal_revision             metal GDS, checks   +22.3   0      +1.7   0         0       7,652 cells
 009_release_1_1                all three, PASS     +23.0   0      +1.7   0         0       7,643 cells
+010_derivative_m3              m3, SIGNOFF PASS    +20.1   0      +11.1  0         0       9,167 cells
 =============================  ==================  ======  =====  =====  ========  ======  ============
 
 The synthesis slack of run 001 is the tool's estimate with ideal wires before placement. The areas are

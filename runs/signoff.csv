@@ -39,6 +39,26 @@ txdpd_eco,timed_endpoints,36114
 txdpd_eco,update_interval_at_13_unknowns,254.543
 txdpd_eco,update_margin_cycles,13
 txdpd_eco,wire_length_um,395982
+txdpd_m3,bench_forward_latency_cycles,13
+txdpd_m3,bench_forward_samples_per_cycle,1
+txdpd_m3,bench_unknowns,13
+txdpd_m3,bench_update_cycles,184
+txdpd_m3,bench_update_interval_cycles,256
+txdpd_m3,cell_area_um2,9167.17
+txdpd_m3,core_area_um2,26833.2
+txdpd_m3,die_area_um2,28353
+txdpd_m3,excepted_endpoints,4
+txdpd_m3,exceptions,5
+txdpd_m3,hold_slack_ns,0.011082
+txdpd_m3,max_delays_ns,10.943
+txdpd_m3,period_ns,0.943
+txdpd_m3,power_mw,102.548
+txdpd_m3,setup_slack_ns,0.020091
+txdpd_m3,synth_cells,55034
+txdpd_m3,timed_endpoints,43684
+txdpd_m3,update_interval_at_13_unknowns,256
+txdpd_m3,update_margin_cycles,72
+txdpd_m3,wire_length_um,488714
 txdpd_metal,bench_forward_latency_cycles,13
 txdpd_metal,bench_forward_samples_per_cycle,1
 txdpd_metal,bench_unknowns,9

@@ -8,7 +8,8 @@ loopback captures and applies the correction between blocks. The block is a flat
 about 52,500 cells and 22 SRAM macros, delivered in three revisions: the base, the ECO revision
 with the denominator floor and the sticky clip flag added to the routed base, and the metal revision,
 which adds a FLOOR status bit and the revision number to the routed ECO revision from spare gates,
-with the base layers frozen.
+with the base layers frozen. The derivative txdpd_m3 is the same block at M = 3, the depth that the
+estimator was planned for, as a layout of its own (about 62,500 cells, die 235.98 x 120.15 um).
 
 ![Routed layout](doc/images/layout.png)
 
@@ -17,7 +18,8 @@ the supply mesh left out: the six capture macros sit at the south-west, the two 
 macros in the south middle, and the forward path runs west to east along the north half. The ECO
 revision differs from it by 96 cells in the ECO rooms, and the metal revision from the ECO revision by
 the wires of 61 nets. The global router's congestion map is
-doc/images/congestion.png (`make doc-congestion`).
+doc/images/congestion.png (`make doc-congestion`). The derivative's layout and congestion map are
+doc/images/layout_m3.png and doc/images/congestion_m3.png (`make m3-image m3-congestion`, run 010).
 
 ## Status
 
@@ -31,6 +33,17 @@ the figures just recorded (run 009). The commits after 7ce4b28 change documents,
 order of the CI steps only. The RTL is frozen at commit 15be429 (doc/spec.rst, RTL freeze). The
 three late changes are patches in eco/ and scripts on the routed layouts, each proved equal to the
 frozen RTL with the changes made up to it.
+
+The derivative txdpd_m3 (M = 3, 13 unknowns) had its first full pass in run 010: the metal
+revision's RTL at M = 3 with the top renamed, its own outline derived from its netlist (core 231.660 x
+115.830 um, 4,290 sites by 429 rows, 44.84% starting utilization, die 235.980 x 120.150 um =
+28,353.0 um2), and its own layout by the base's flow stages. `make signoff LEVELS=txdpd_m3` on a clean
+clone of commit 8d0c7e7 gave SIGNOFF PASS txdpd_m3 (28 passed), and every own check passed on its
+layout. Its sustained run measures the update interval at 13 unknowns, 256 cycles, instead of scaling
+it. The die-area goal of its limits is still to come, so this pass is not its release. The flow
+changes that the derivative needed (the design's name, the lane channel's rule, no ECO rooms outside
+the base) leave the three released layouts as they were: rebuilt on a clean clone of commit 6d3adea,
+their DEFs have the md5 of release 1.1.
 
 Open points and limits of what was checked:
 
@@ -50,6 +63,12 @@ Open points and limits of what was checked:
   mutant-proof`), but the sign-off's draw still counts both as survivors (doc/design_review.rst). The
   sign-off draw on the metal revision's RTL has no mutant on its new lines; of 16 such mutants run by
   hand, one survives, which ignores bit 0 of UPD_INTERVAL, a bit that is always 0 at M = 2 (runs/008).
+- The derivative's DRC run drew 63 of its 312 windows (run 010, all passed); further draws are listed
+  in runs/drc_windows.rst. Its sign-off mutant draw leaves three control survivors (85%, 17 of 20):
+  est_seq.v:273 (bit 4 of a column count that never exceeds 12 at M = 3, argued from the RTL, not
+  proved) and the two lost resets that the revisions' proofs cover at M = 2, which were not repeated at
+  M = 3 (runs/010). The antenna check is N/A in every run of the four levels, in the command's words
+  "the kit has no antenna rules".
 - The worst hold path of all three revisions is a scan-in port path in functional mode, with +1.7 ps
   (base and metal revision) and +1.8 ps (ECO revision) of slack at FF.
 - The denominator floor took 78 cells against the plan's estimate of about 50 gates, and the stage
@@ -61,29 +80,30 @@ Open points and limits of what was checked:
 ## Targets and results
 
 Figures come from run 009, `make signoff` and `make release` on a clean clone of commit 7ce4b28
-(runs/README.rst lists the runs), unless the column says otherwise.
+(runs/README.rst lists the runs), unless the column says otherwise. The derivative's column comes from
+run 010, `make signoff LEVELS=txdpd_m3` on a clean clone of commit 8d0c7e7.
 
-| Target | Limit | Base | ECO revision | Metal revision | Source |
-|---|---|---|---|---|---|
-| Clock period, functional | 943 ps | setup slack +23.0 ps at SS | +22.3 ps | +22.3 ps | sign-off |
-| Scan shift clock, with scan_en timed | 10 ns | setup slack +6,258 ps at SS | +6,258 ps | +6,258 ps | sign-off |
-| Hold at FF, func and shift | 0 ps | +1.7 ps | +1.8 ps | +1.7 ps | sign-off |
-| Clock insertion delay at SS | at most 350 ps | 265.3 ps | 265.3 ps | 265.3 ps | scripts/clock_report.tcl |
-| Clock skew at SS | at most 80 ps | 28.8 ps | 28.8 ps | 28.8 ps | scripts/clock_report.tcl |
-| SLVT share of cells | at most 25% | 8.6% | 8.6% | 8.6% | scripts/vt_share.tcl |
-| Static IR drop per rail | at most 3% | 1.1% (estimate) | 1.1% (estimate) | 1.1% (estimate) | sign-off |
-| Outline, die area | 24,980 to 24,995 um2 | 24,987 um2 (221.40 x 112.86 um) | same | same | sign-off, goals |
-| Core outline | 2:1 at 45% starting utilization | 217.08 x 108.54 um at 44.93% | same | same | scripts/check_floorplan.tcl |
-| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, straps on M8 and M9 | same | same, V5 to M9 held | sign-off, check_floorplan |
-| Scan | full scan, 16 chains | 16 chains of 428 or 429 flops, shift simulated | chain 7 has 429 | as ECO revision | tests/scan |
-| Forward throughput | 1 sample per cycle | 1.000 | 1.000 | 1.000 | bench, workload |
-| Forward latency | at most 16 cycles | 13 | 13 | 13 | bench, every run |
-| Update interval, scaled to 13 unknowns | at most 256 cycles | 254.5 (122 at 9 unknowns) | 254.5 | 254.5 | bench, workload |
-| Update length within its interval | at most 122 cycles | 109 | 109 | 109 | bench, workload |
-| Cells | about 50,000 | 45,802 synthesized, 52,511 placed | 46,202 synthesized, 52,607 placed | 45,842 synthesized, 52,607 placed | sign-off |
-| Cells moved after freeze | at most 2% (1,050) | - | 0 | 0 (limit 0) | sign-off, frozen |
-| Cells added after freeze | the changes | - | 96 | 0 (limit 0), 28 spare gates used | sign-off, frozen |
-| DRC and router violations | none | 0 in 200 drawn windows of 276, router 0 | 0 in 207 of 276, router 0 | 0 in 189 of 276 (35 of 48 changed), router 0 | sign-off, runs/drc_windows.rst |
+| Target | Limit | Base | ECO revision | Metal revision | txdpd_m3 (run 010) | Source |
+|---|---|---|---|---|---|---|
+| Clock period, functional | 943 ps | setup slack +23.0 ps at SS | +22.3 ps | +22.3 ps | +20.1 ps | sign-off |
+| Scan shift clock, with scan_en timed | 10 ns | setup slack +6,258 ps at SS | +6,258 ps | +6,258 ps | +6,323 ps | sign-off |
+| Hold at FF, func and shift | 0 ps | +1.7 ps | +1.8 ps | +1.7 ps | +11.1 ps | sign-off |
+| Clock insertion delay at SS | at most 350 ps | 265.3 ps | 265.3 ps | 265.3 ps | 253.0 ps | scripts/clock_report.tcl |
+| Clock skew at SS | at most 80 ps | 28.8 ps | 28.8 ps | 28.8 ps | 29.8 ps | scripts/clock_report.tcl |
+| SLVT share of cells | at most 25% | 8.6% | 8.6% | 8.6% | 10.4% | scripts/vt_share.tcl |
+| Static IR drop per rail | at most 3% | 1.1% (estimate) | 1.1% (estimate) | 1.1% (estimate) | 1.1% (estimate) | sign-off |
+| Outline, die area | 24,980 to 24,995 um2 | 24,987 um2 (221.40 x 112.86 um) | same | same | 28,353 um2 (235.98 x 120.15 um), goal to come | sign-off, goals |
+| Core outline | 2:1 at 45% starting utilization | 217.08 x 108.54 um at 44.93% | same | same | 231.66 x 115.83 um at 44.84% | scripts/check_floorplan.tcl |
+| Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, straps on M8 and M9 | same | same, V5 to M9 held | signals M2 to M7, straps on M8 and M9 | sign-off, check_floorplan |
+| Scan | full scan, 16 chains | 16 chains of 428 or 429 flops, shift simulated | chain 7 has 429 | as ECO revision | 16 chains of 523 or 524 flops, shift simulated | tests/scan |
+| Forward throughput | 1 sample per cycle | 1.000 | 1.000 | 1.000 | 1.000 | bench, workload |
+| Forward latency | at most 16 cycles | 13 | 13 | 13 | 13 | bench, every run |
+| Update interval, scaled to 13 unknowns | at most 256 cycles | 254.5 (122 at 9 unknowns) | 254.5 | 254.5 | 256 measured at 13 unknowns | bench, workload |
+| Update length within its interval | at most 122 cycles | 109 | 109 | 109 | 184 of 256 | bench, workload |
+| Cells | about 50,000 | 45,802 synthesized, 52,511 placed | 46,202 synthesized, 52,607 placed | 45,842 synthesized, 52,607 placed | 55,034 synthesized, 62,450 placed | sign-off |
+| Cells moved after freeze | at most 2% (1,050) | - | 0 | 0 (limit 0) | - | sign-off, frozen |
+| Cells added after freeze | the changes | - | 96 | 0 (limit 0), 28 spare gates used | - | sign-off, frozen |
+| DRC and router violations | none | 0 in 200 drawn windows of 276, router 0 | 0 in 207 of 276, router 0 | 0 in 189 of 276 (35 of 48 changed), router 0 | 0 in 63 drawn windows of 312, router 0 | sign-off, runs/drc_windows.rst |
 
 ## Building and testing
 
@@ -96,15 +116,20 @@ description, the testbench, its mutants and coverage, the four-state run and the
 tap-line survivor with their bad cases, synthesis, the layout flow through global placement with its
 own checks, the floorplan check and its bad case, the equivalence proof of the placed netlist
 against the RTL, and the early sign-off of the placed design. The same function checks run for the
-ECO and the metal revision, with their synthesis and early sign-off, and the three revisions'
-function checks run side by side with the flow. It ends with a line `N passed, M failed`.
+ECO and the metal revision, with their synthesis and early sign-off. The derivative gets its function
+checks, synthesis, flow through global placement with the floorplan check, the bad case of its
+outline, the proof of its placed netlist and its early sign-off. The four levels' function checks and
+the derivative's flow run side by side with the base's flow. It ends with a line `N passed, M failed`.
 
-`make signoff` rebuilds the three revisions from a clean checkout to GDS (the base by flow/, the ECO
-revision by eco/ on the routed base, and the metal revision by eco/ on the routed ECO revision), proves
-each netlist of the late changes, runs the sign-off command on the three configurations and the
-project's own checks on the three layouts, and records the figures in runs/signoff.csv. `make release`
+`make signoff` rebuilds the four levels from a clean checkout to GDS (the base by flow/, the ECO
+revision by eco/ on the routed base, the metal revision by eco/ on the routed ECO revision, and the
+derivative by flow/ in build/m3), proves each netlist of the late changes, runs the sign-off command on
+the four configurations and the project's own checks on the four layouts, and records the figures in
+runs/signoff.csv. `make signoff LEVELS=txdpd_m3` (or any list of txdpd, txdpd_eco, txdpd_metal and
+txdpd_m3) builds and signs off only those levels and the levels they start from. `make release`
 then applies the release bars to all three, against the figures just recorded. `make handoff`, `make
-eco-handoff` and `make metal-handoff` write the hand-off views of each revision (doc/integration.rst).
+eco-handoff`, `make metal-handoff` and `make m3-handoff` write the hand-off views of each level
+(doc/integration.rst); the derivative's views are named txdpd_m3.
 
 The project needs the installed sign-off command `signoff`, the ASAP7 platform of the installed
 OpenROAD flow scripts ($FLOW_HOME), OpenROAD, Yosys, Verilator, Icarus Verilog and KLayout. The
@@ -121,10 +146,11 @@ synthesis, layout, simulation and equivalence tools and their versions are liste
 | tests/ | generated cases, unit benches, scan and reset checks, mutant proofs, bad inputs of the own checks |
 | constraints/ | SDC of the func and shift modes |
 | flow/ | floorplan, macro and pin placement, power grid, scan, placement, clock tree, routing, final and hand-off views |
+| m3/ | the derivative at M = 3: its RTL and test patches, its make rules and the report of its adder-tree stages |
 | eco/ | the three late changes: RTL and test patches, one script per ECO on the routed base with ECO routing, and the metal-only change on the spare gates with its routing that holds every other wire |
 | scripts/ | own checks: floorplan and scan targets, clock insertion and skew, SLVT share, scan enable, landing checks |
-| signoff/ | sign-off configurations of the three revisions and the specification's locked limits |
-| designs/ | design descriptions of the ECO and metal revisions |
+| signoff/ | sign-off configurations of the three revisions and the derivative, and the specification's locked limits |
+| designs/ | design descriptions of the ECO and metal revisions and the derivative |
 | doc/ | specification, interface, design review, integration notes |
 | runs/ | table of runs and a record of each run that decided something |
 | tools/ | everything that names the synthesis, layout, simulation and equivalence tools |
