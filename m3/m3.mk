@@ -50,8 +50,10 @@ m3-outline-bad: m3-ci-place
 m3-reports: m3-layout
 	$(M3_MAKE) reports
 
+# The derivative's 1,612 shift cycles took 482 s on an idle machine, and timed out at the default 900 s
+# with the machine shared, so the limit is raised.
 m3-scan-sim: m3-layout
-	SCAN_TOP=txdpd_m3 bash tests/scan/run.sh $(M3_PNR)/6_final.v $(M3_PNR)/scan_chains.txt $(M3_DIR)/scan
+	SCAN_TOP=txdpd_m3 SCAN_RUN_TIMEOUT=2700 bash tests/scan/run.sh $(M3_PNR)/6_final.v $(M3_PNR)/scan_chains.txt $(M3_DIR)/scan
 
 # The derivative's copy of the four-state bench reads CAP 0xD113.
 M3_XCHECK_BENCH := XCHECK_BENCH=$(abspath $(M3_DIR))/src/tests/xcheck/xcheck_tb.sv
