@@ -83,3 +83,10 @@ m3-congestion: m3-layout flow/congestion_image.tcl
 	    IMAGE_FILE=doc/images/congestion_m3.png IMAGE_WIDTH=720 QT_QPA_PLATFORM=offscreen \
 	    openroad -no_init -exit flow/congestion_image.tcl > $(M3_DIR)/congestion/congestion.log 2>&1 \
 	    || { tail -n 20 $(M3_DIR)/congestion/congestion.log; exit 1; }
+
+# The derivative's DRC draws: the full run's default draw and those of
+#   signoff run signoff/txdpd_m3.toml --only drc --seed N --out build/drc/m3_seed_N
+M3_DRC_RUNS ?= $(BUILD)/signoff/txdpd_m3 $(BUILD)/drc/m3_seed_*
+.PHONY: drc-windows-m3
+drc-windows-m3:
+	$(PYTHON_EXE) scripts/drc_windows.py signoff/txdpd_m3.toml $(foreach pattern,$(M3_DRC_RUNS),'$(pattern)')

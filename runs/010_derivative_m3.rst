@@ -175,9 +175,15 @@ IR drop                     -             1.15%         1.09%
 DRC windows drawn           63 of 312     63 of 312     189 of 276 over 13 draws
 ==========================  ============  ============  ==============================
 
-The own checks of ``make signoff`` on that layout (floorplan 13 of 13, insertion and skew, SLVT share,
-scan shift through all 16 chains, four-state check of RTL and netlist, the outline's bad case and the
-tree report) are listed in the README with their figures.
+The own checks that ``make signoff`` runs after it: the floorplan check passed 13 of 13 on the final
+DEF, insertion 253.0 ps and skew 29.8 ps, SLVT 10.4%. The scan shift simulation then ran past its
+900 s limit (``FAIL scan-sim: simulation ended with 124``), because a CI run and three DRC draws shared
+the machine; it had shifted the 1,612 cycles in 482 s on the idle machine before. ``make signoff``
+therefore exited 2 and did not reach the last checks. The limit for the derivative was raised to
+2,700 s (commit eeb00d7), and ``make m3-scan-sim m3-xcheck m3-outline-bad m3-tree-paths`` in the same
+clone then passed: all 16 chains shifted (592 s), the four-state check passed on the RTL and on the
+final netlist, the outline's bad case failed as it must, and the tree report repeated the figures
+above.
 
 What failed in the first full pass: in pass 1 the bench-based checks (bench, coverage, mutants,
 gatesim, power, ir), the goals that read bench figures, and the record; all for want of the

@@ -39,7 +39,7 @@ revision's RTL at M = 3 with the top renamed, its own outline derived from its n
 115.830 um, 4,290 sites by 429 rows, 44.84% starting utilization, die 235.980 x 120.150 um =
 28,353.0 um2), and its own layout by the base's flow stages. `make signoff LEVELS=txdpd_m3` on a clean
 clone of commit 8d0c7e7 gave SIGNOFF PASS txdpd_m3 (28 passed), and every own check passed on its
-layout. Its sustained run measures the update interval at 13 unknowns, 256 cycles, instead of scaling
+layout (the scan shift simulation after its time limit was raised, runs/010). Its sustained run measures the update interval at 13 unknowns, 256 cycles, instead of scaling
 it. The die-area goal of its limits is still to come, so this pass is not its release. The flow
 changes that the derivative needed (the design's name, the lane channel's rule, no ECO rooms outside
 the base) leave the three released layouts as they were: rebuilt on a clean clone of commit 6d3adea,
@@ -119,7 +119,9 @@ against the RTL, and the early sign-off of the placed design. The same function 
 ECO and the metal revision, with their synthesis and early sign-off. The derivative gets its function
 checks, synthesis, flow through global placement with the floorplan check, the bad case of its
 outline, the proof of its placed netlist and its early sign-off. The four levels' function checks and
-the derivative's flow run side by side with the base's flow. It ends with a line `N passed, M failed`.
+the derivative's flow run side by side with the base's flow. It ends with a line `N passed, M failed`. On commit 3b16e29 it passed 20 of 20 in
+24 minutes, with three DRC draws and a sign-off check sharing the machine, so the time alone was not
+measured.
 
 `make signoff` rebuilds the four levels from a clean checkout to GDS (the base by flow/, the ECO
 revision by eco/ on the routed base, the metal revision by eco/ on the routed ECO revision, and the
