@@ -85,7 +85,7 @@ the mean arrival of the clock at the port registers. The CFR and DAC-interface n
 capture on the same clock spine with no retiming FIFO, so the chip's spine must deliver clk to this
 block's pin with the same latency, within the skew that the neighbors' budgets allow. The derivative
 has a clock tree of its own on its larger die, held to the same limits of 350 ps insertion delay and
-80 ps skew, and its runs give its figure.
+80 ps skew; run 010 measured 253.0 ps and 29.8 ps at SS.
 
 =============  =========  ========  ==================================================
 Interface      Edge       Budget    Meaning

@@ -190,6 +190,8 @@ gatesim, power, ir), the goals that read bench figures, and the record; all for 
 derivative's bench and record row. Nothing failed in pass 2, so signoff/pending has no row for the
 derivative.
 
+After the run, five more DRC draws (seeds 2 to 6) on the same layout passed, and with the default draw
+they cover 169 of the 312 windows (runs/drc_windows.rst).
+
 Not done in this run: the die-area goal, which joins the derivative's limits now that its outline is
-derived; further DRC draws of the derivative (runs/drc_windows.rst); proofs of the three mutant
-survivors at M = 3.
+derived; the 143 DRC windows not drawn; proofs of the three mutant survivors at M = 3.

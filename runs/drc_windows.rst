@@ -183,12 +183,42 @@ group 4_0 (rev_n, rev and a repeater), and window 58 is the one that the ECO rev
 missed. Every
 draw passed with no judged marker.
 
+Derivative txdpd_m3
+-------------------
+
+The derivative's die is larger, so the deck divides it into 312 windows (24 x 13 of 9.832 x 9.242 um)
+and draws 63 a run. Its default draw and seeds 2 to 6 were run on the final GDS of run 010's layout in
+the working tree (the same DEF, md5 85054e8c..., as the clean clone's sign-off run, whose own default
+draw passed too), with ``make drc-windows-m3 M3_DRC_RUNS='build/drc/m3_default build/drc/m3_seed_*'``:
+
+==============  =======  ======  =============  ===========  =====
+Draw            Verdict  Judged  Stock markers  New windows  Union
+==============  =======  ======  =============  ===========  =====
+default         PARTIAL  0       169,826        63           63
+2               PARTIAL  0       174,292        36           99
+3               PARTIAL  0       170,937        27           126
+4               PARTIAL  0       164,912        22           148
+5               PARTIAL  0       168,270        10           158
+6               PARTIAL  0       168,750        11           169
+==============  =======  ======  =============  ===========  =====
+
+The six draws cover 169 of the 312 windows, every one passed with no judged marker. These windows were
+not drawn::
+
+    0-1, 4-7, 11-14, 16-31, 33, 37, 42-55, 57-58, 61-62, 67-72, 74-79, 81, 85, 91-98, 100, 102-103,
+    109, 115, 117-120, 127-128, 132-135, 141-144, 154, 157, 166-171, 173, 177, 191-193, 214-218, 229,
+    236-237, 239-241, 243, 250-251, 255, 262-266, 268, 274-275, 278, 280-281, 287-291, 294, 296-299,
+    301-304, 309-311
+
+As on the revisions, most of them lie over the capture macros in the south-west rows and along the
+die's edges.
+
 Not done
 --------
 
 The requirement that every window of each revision's final layout be drawn before the release is
 not met. 76 windows of the base, 69 of the ECO revision and 87 of the metal revision were not checked
-by the deck, among them the ECO's changed window 58 and 13 of the metal revision's 48 changed
+by the deck (and 143 of the derivative's 312, whose release is still to come), among them the ECO's changed window 58 and 13 of the metal revision's 48 changed
 windows. The draw favours windows with many cells: the new windows per draw fell
 from 34 to 0 to 3 after the tenth draw, and the windows left are the south-west rows over the capture
 macros, the south-east corner over and east of the east column of covariance macros, and the die's

@@ -63,8 +63,8 @@ Open points and limits of what was checked:
   mutant-proof`), but the sign-off's draw still counts both as survivors (doc/design_review.rst). The
   sign-off draw on the metal revision's RTL has no mutant on its new lines; of 16 such mutants run by
   hand, one survives, which ignores bit 0 of UPD_INTERVAL, a bit that is always 0 at M = 2 (runs/008).
-- The derivative's DRC run drew 63 of its 312 windows (run 010, all passed); further draws are listed
-  in runs/drc_windows.rst. Its sign-off mutant draw leaves three control survivors (85%, 17 of 20):
+- The derivative's DRC draws (the default draw and seeds 2 to 6, all passed) cover 169 of its 312
+  windows (runs/drc_windows.rst). Its sign-off mutant draw leaves three control survivors (85%, 17 of 20):
   est_seq.v:273 (bit 4 of a column count that never exceeds 12 at M = 3, argued from the RTL, not
   proved) and the two lost resets that the revisions' proofs cover at M = 2, which were not repeated at
   M = 3 (runs/010). The antenna check is N/A in every run of the four levels, in the command's words
@@ -103,7 +103,7 @@ run 010, `make signoff LEVELS=txdpd_m3` on a clean clone of commit 8d0c7e7.
 | Cells | about 50,000 | 45,802 synthesized, 52,511 placed | 46,202 synthesized, 52,607 placed | 45,842 synthesized, 52,607 placed | 55,034 synthesized, 62,450 placed | sign-off |
 | Cells moved after freeze | at most 2% (1,050) | - | 0 | 0 (limit 0) | - | sign-off, frozen |
 | Cells added after freeze | the changes | - | 96 | 0 (limit 0), 28 spare gates used | - | sign-off, frozen |
-| DRC and router violations | none | 0 in 200 drawn windows of 276, router 0 | 0 in 207 of 276, router 0 | 0 in 189 of 276 (35 of 48 changed), router 0 | 0 in 63 drawn windows of 312, router 0 | sign-off, runs/drc_windows.rst |
+| DRC and router violations | none | 0 in 200 drawn windows of 276, router 0 | 0 in 207 of 276, router 0 | 0 in 189 of 276 (35 of 48 changed), router 0 | 0 in 169 drawn windows of 312, router 0 | sign-off, runs/drc_windows.rst |
 
 ## Building and testing
 
@@ -119,9 +119,9 @@ against the RTL, and the early sign-off of the placed design. The same function 
 ECO and the metal revision, with their synthesis and early sign-off. The derivative gets its function
 checks, synthesis, flow through global placement with the floorplan check, the bad case of its
 outline, the proof of its placed netlist and its early sign-off. The four levels' function checks and
-the derivative's flow run side by side with the base's flow. It ends with a line `N passed, M failed`. On commit 3b16e29 it passed 20 of 20 in
-24 minutes, with three DRC draws and a sign-off check sharing the machine, so the time alone was not
-measured.
+the derivative's flow run side by side with the base's flow. It ends with a line `N passed, M failed`.
+On commits 3b16e29 and 4cc3106 it passed 20 of 20 in 24 and 21 minutes, each time with three DRC
+draws sharing the machine, so the time alone was not measured.
 
 `make signoff` rebuilds the four levels from a clean checkout to GDS (the base by flow/, the ECO
 revision by eco/ on the routed base, the metal revision by eco/ on the routed ECO revision, and the
