@@ -99,3 +99,9 @@ min = 0
 figure = "bench_unknowns"
 min = 13
 max = 13
+
+# outline fixed at the first full pass: the 2:1 core at 45% starting utilization (231.660 x 115.830 um) in a 235.980 x 120.150 um die
+[[goal]]
+figure = "die_area_um2"
+min = 28345
+max = 28360
