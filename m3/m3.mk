@@ -90,3 +90,26 @@ M3_DRC_RUNS ?= $(BUILD)/signoff/txdpd_m3 $(BUILD)/drc/m3_seed_*
 .PHONY: drc-windows-m3
 drc-windows-m3:
 	$(PYTHON_EXE) scripts/drc_windows.py signoff/txdpd_m3.toml $(foreach pattern,$(M3_DRC_RUNS),'$(pattern)')
+
+# Derivative's test cases
+# tests/cases/m3 holds the cases of the derivative's own generator (its model/gen_cases.py --m3).
+# m3-cases writes them again there; m3-cases-check runs the generator in a scratch folder and fails where
+# the result differs from the committed files, and on a copy of them with one line added.
+M3_CASES_RUN := $(M3_DIR)/cases
+
+.PHONY: m3-cases m3-cases-generate m3-cases-check
+m3-cases-generate: m3-source
+	rm -rf $(M3_CASES_RUN)
+	mkdir -p $(M3_CASES_RUN)
+	cp -r $(M3_DIR)/src/model $(M3_CASES_RUN)/
+	cd $(M3_CASES_RUN) && python3 model/gen_cases.py --m3 > generate.log 2>&1 || { tail -n 20 generate.log; exit 1; }
+
+m3-cases: m3-cases-generate
+	cp -r $(M3_CASES_RUN)/tests/cases/m3/. tests/cases/m3/
+
+m3-cases-check: m3-cases-generate
+	diff -r -x README.rst $(M3_CASES_RUN)/tests/cases/m3 tests/cases/m3
+	@echo "the derivative's cases equal a fresh run of its generator"
+	cp -r tests/cases/m3 $(M3_CASES_RUN)/bad
+	echo 00000000 >> $(M3_CASES_RUN)/bad/estimate/out.hex
+	$(call must_fail,diff -r -x README.rst $(M3_CASES_RUN)/tests/cases/m3 $(M3_CASES_RUN)/bad,$(M3_CASES_RUN)/bad.txt,^diff )

@@ -58,6 +58,7 @@ step model python3 model/test_model.py
 step eco-source make eco-source
 step metal-source make metal-source
 step m3-source make m3-source
+step m3-cases make m3-cases-check
 
 # Function checks of the three revisions (bench, mutants, coverage), side by side with the flow below
 background function verdict build/ci/function.log signoff run signoff/txdpd.toml --only "$only"
