@@ -328,3 +328,19 @@ mutant-taps-proof:
 	$(call taps_refused,100,chain_short)
 
 CLEAN_DIRS += $(MUTANT_DIR)
+
+# Unit benches
+# The forward bench compares every output sample with its own model of the taps, the filter and the
+# coefficient register. The estimator bench compares every update of the estimator, and the shadow and
+# active banks of the coefficient register after the block, with the reference model.
+UNIT_DIR := $(BUILD)/unit
+
+.PHONY: unit-fwd unit-est
+
+unit-fwd:
+	M=2 BUILD_DIR=$(UNIT_DIR)/fwd sh tests/unit/fwd/run.sh
+
+unit-est:
+	M=2 BUILD=$(UNIT_DIR)/est sh tests/unit/est/run.sh
+
+CLEAN_DIRS += $(UNIT_DIR)

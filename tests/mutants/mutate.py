@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes a copy of rtl/ with a sign-off mutant that survived the bench, or with a control."""
+"""Writes a copy of the RTL with a sign-off mutant that survived the bench, or with a control."""
 import argparse
 import pathlib
 import shutil
@@ -49,6 +49,31 @@ MUTANTS = {
     "taps_lost": [
         ("taps.v", "          history_q_re[tap] <= 12'd0;\n", ""),
     ],
+    # controls for the bound on g_column: the walk issued one cycle past the triangle, and a row that
+    # wraps one column late
+    "column_late": [
+        ("est_seq.v",
+         "wire g_issue = in_update && (cycle >= G_FIRST) && (cycle <= G_LAST);",
+         "wire g_issue = in_update && (cycle >= G_FIRST) && (cycle <= G_LAST + 1);"),
+    ],
+    "column_wrap": [
+        ("est_seq.v",
+         "    end else if (g_column == N - 1) begin\n      g_row <= g_row + 5'd1;\n",
+         "    end else if (g_column == N) begin\n      g_row <= g_row + 5'd1;\n"),
+    ],
+    # survivor 92 of the derivative's draw (est_seq.v:273), bit 4 of g_column's next value stuck at 0 at
+    # the output of the mux of 'if (!g_issue)'. A last assignment in the block overrides that bit alone.
+    "m3_92": [
+        ("est_seq.v",
+         "      g_column <= g_column + 5'd1;\n    end\n",
+         "      g_column <= g_column + 5'd1;\n    end\n    g_column[4] <= 1'b0;\n"),
+    ],
+    # control for the proof of m3_92: the same on bit 3, which columns 8 to 12 need
+    "column_bit3": [
+        ("est_seq.v",
+         "      g_column <= g_column + 5'd1;\n    end\n",
+         "      g_column <= g_column + 5'd1;\n    end\n    g_column[3] <= 1'b0;\n"),
+    ],
 }
 
 
@@ -56,13 +81,15 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("mutant", choices=sorted(MUTANTS))
     parser.add_argument("folder", help="where the mutated copy of rtl/ is written")
+    parser.add_argument("--source", help="source folder to copy instead of rtl/, such as build/m3/src/rtl")
     args = parser.parse_args()
 
     root = pathlib.Path(__file__).resolve().parents[2]
+    source = pathlib.Path(args.source) if args.source else root / "rtl"
     target = pathlib.Path(args.folder)
     if target.exists():
         shutil.rmtree(target)
-    shutil.copytree(root / "rtl", target)
+    shutil.copytree(source, target)
 
     for name, old, new in MUTANTS[args.mutant]:
         path = target / name

@@ -4,6 +4,8 @@ update (g, d, y, p, err, k, w, P and the overflow pulses), the shadow increments
 and active bank after the block with the reference model."""
 
 import argparse
+import importlib
+import inspect
 import os
 import random
 import subprocess
@@ -11,13 +13,28 @@ import sys
 
 sys.dont_write_bytecode = True
 HERE = os.path.dirname(os.path.abspath(__file__))
-sys.path.insert(0, os.path.join(HERE, '..', '..', '..', 'model'))
-
-import txdpd_model as model  # noqa: E402
-import signals  # noqa: E402
 
 CASES_DIR = os.path.join(HERE, '..', '..', 'cases')
 M = 3
+REVISION = 'base'
+FLOOR = None
+model = signals = None
+
+
+def load_model(folder, revision):
+    """Imports the reference model of the revision under test."""
+    global model, signals, REVISION, FLOOR
+    sys.path.insert(0, os.path.abspath(folder))
+    model = importlib.import_module('txdpd_model')
+    signals = importlib.import_module('signals')
+    REVISION = revision
+    FLOOR = None
+    # the ECO revision and those after it take the denominator floor
+    if revision != 'base':
+        if not hasattr(model, 'floor_denominator'):
+            raise SystemExit('the model in %s has no denominator floor, which the %s revision has'
+                             % (folder, revision))
+        FLOOR = model.floor_denominator
 
 
 def set_size(order):
@@ -29,7 +46,11 @@ def set_size(order):
     INTERVAL = model.UPDATE_INTERVAL[M]
 
 
-set_size(3)
+def reference_block(X, Q, F, config, shadow):
+    glb_re, glb_im = config['glb']
+    options = {'floor': FLOOR} if FLOOR else {}
+    return model.estimate_block(X, Q, F, M, config['L'], config['s'], config['delta'], glb_re, glb_im,
+                                shadow, trace=True, **options)
 
 
 def to_word(re, im):
@@ -70,27 +91,41 @@ def limit_shadow(rng):
     return [(rng.choice(values), rng.choice(values)) for _ in range(N)]
 
 
-def top_level_case(generator, folder):
+def top_level_case(folder):
     """The block of a top-level case, with the arguments the model's Txdpd gave estimate_block."""
-    import gen_cases  # noqa: E402
+    gen_cases = importlib.import_module('gen_cases')
+    generator = getattr(gen_cases, 'case_' + folder)
     calls = []
     original = model.estimate_block
 
-    def recorder(X, Q, F, taps, L, s, delta, glb_re, glb_im, shadow, trace=False):
-        calls.append((list(X), list(Q), list(F), taps, L, s, delta, glb_re, glb_im, list(shadow)))
-        return original(X, Q, F, taps, L, s, delta, glb_re, glb_im, shadow, trace)
+    def recorder(*arguments, **options):
+        calls.append(dict(inspect.signature(original).bind(*arguments, **options).arguments))
+        return original(*arguments, **options)
 
-    # the case is built at the M of this run, which is the design's M for the committed cases
+    # The case is built at the M of this run, which is the design's M for the committed cases. The
+    # cases of a later revision take M and the revision as arguments, the base's are patched.
+    parameters = inspect.signature(generator).parameters
     design_txdpd = gen_cases.Txdpd
     model.estimate_block = recorder
-    gen_cases.Txdpd = lambda: design_txdpd(M)
     try:
-        bench = generator()
+        if 'M' in parameters:
+            options = {'M': M}
+            for revision in ('eco', 'metal'):
+                if revision in parameters:
+                    options[revision] = REVISION == revision
+            bench = generator(**options)
+        else:
+            gen_cases.Txdpd = lambda: design_txdpd(M)
+            bench = generator()
     finally:
         model.estimate_block = original
         gen_cases.Txdpd = design_txdpd
-    if len(calls) != 1 or calls[0][3] != M:
+    if len(calls) != 1 or calls[0]['M'] != M:
         raise SystemExit('top-level case: %d blocks, needs one at M = %d' % (len(calls), M))
+    call = calls[0]
+    if call.get('floor') is not FLOOR:
+        raise SystemExit('top-level case %s: its block does not take the floor of the %s revision'
+                         % (folder, REVISION))
     # at the design's M the rebuilt case must be the committed one
     if M == model.DESIGN_M:
         with open(os.path.join(CASES_DIR, folder, 'status.hex')) as handle:
@@ -98,10 +133,9 @@ def top_level_case(generator, folder):
         rebuilt = ['%X%08X' % (last, word) for last, word in bench.model.status]
         if rebuilt != committed:
             raise SystemExit('top-level case %s: the model no longer gives its status.hex' % folder)
-    X, Q, F, _, L, s, delta, glb_re, glb_im, shadow = calls[0]
-    config = dict(L=L, s=s, delta=delta, glb=(glb_re, glb_im), set=bench.model.last_set,
-                  shadow=shadow)
-    return config, X, Q, F
+    config = dict(L=call['L'], s=call['s'], delta=call['delta'], glb=(call['glb_re'], call['glb_im']),
+                  set=bench.model.last_set, shadow=list(call['shadow']))
+    return config, list(call['X']), list(call['Q']), list(call['F'])
 
 
 # L of the sweep cases step0 .. step7
@@ -111,9 +145,7 @@ SWEEP_L = [8, 9, 10, 11, 12, 10, 9, 8]
 def make_case(name):
     """Returns the configuration and the capture set of a named case."""
     if name in ('top_estimate', 'top_estimate_overflow'):
-        import gen_cases  # noqa: E402
-        folder = name[4:]
-        return top_level_case(getattr(gen_cases, 'case_' + folder), folder)
+        return top_level_case(name[4:])
     if name in ('nominal', 'abort', 'late_capture'):
         rng = random.Random(11)
         channel = signals.Channel()
@@ -238,10 +270,8 @@ def read_summary(path):
 
 
 def compare(folder, config, X, Q, F, report):
-    glb_re, glb_im = config['glb']
     shadow = start_shadow(config)
-    expected = model.estimate_block(X, Q, F, M, config['L'], config['s'], config['delta'],
-                                    glb_re, glb_im, shadow, trace=True)
+    expected = reference_block(X, Q, F, config, shadow)
     failures = 0
 
     # per-update trace
@@ -379,6 +409,7 @@ def run_case(label, command, name, folder, config, X, Q, F):
 
 
 def main():
+    global CASES_DIR
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument('--sim', required=True, help='testbench executable, zero initial state')
     parser.add_argument('--random-sim', help='testbench executable built with random initial state')
@@ -390,8 +421,15 @@ def main():
                         help='cases of the four-state run')
     parser.add_argument('--build', required=True, help='folder for the case files')
     parser.add_argument('--m', type=int, default=3, choices=(2, 3, 4), help='taps M of the build')
+    parser.add_argument('--model', default=os.path.join(HERE, '..', '..', '..', 'model'),
+                        help='folder of the reference model')
+    parser.add_argument('--revision', default='base', choices=('base', 'eco', 'metal'),
+                        help='revision of the RTL and model')
+    parser.add_argument('--committed', default=CASES_DIR, help='folder of the committed top-level cases')
     parser.add_argument('cases', nargs='*', default=CASES)
     arguments = parser.parse_args()
+    CASES_DIR = arguments.committed
+    load_model(arguments.model, arguments.revision)
     set_size(arguments.m)
 
     setups = [('zero state', [arguments.sim], arguments.cases)]

@@ -3,8 +3,14 @@
 set -e
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-build=${BUILD_DIR:-$root/build/fwd}
+build=${BUILD_DIR:-$root/build/unit/fwd}
 rtl=${RTL_DIR:-$root/rtl}
+threads=${THREADS:-3}
+
+# another revision's bench copy, its M and its revision (base, eco or metal)
+bench=${BENCH:-$here/tb_fwd.sv}
+m=${M:-3}
+revision=${REVISION:-base}
 
 # EST_FILE stands in for the estimator's top file when given
 sources=""
@@ -16,9 +22,11 @@ for file in "$rtl"/*.v "$rtl"/macros/*.v; do
 done
 
 mkdir -p "$build"
-verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style \
+echo "forward bench at M = $m on $rtl ($revision), bench $bench"
+verilator --binary --timing -j "$threads" -Wno-fatal -Wno-lint -Wno-style \
+  -GM="$m" -GREVISION="\"$revision\"" \
   --top-module tb_fwd --Mdir "$build/obj" -o tb_fwd -I"$rtl" \
-  $sources "$root/tb/cells/ICGx2_ASAP7_75t_L.v" "$here/tb_fwd.sv" \
+  $sources "$root/tb/cells/ICGx2_ASAP7_75t_L.v" "$bench" \
   > "$build/build.log" 2>&1 || { tail -30 "$build/build.log"; exit 1; }
 "$build/obj/tb_fwd" | tee "$build/run.log"
 grep -q '^PASS' "$build/run.log"

@@ -1,10 +1,22 @@
 // Smoke test of the forward path, registers, coefficient swap and capture
 `timescale 1ns/1ps
-module tb_fwd;
+module tb_fwd #(
+  parameter int    M = 3,
+  parameter string REVISION = "base"
+);
 
-  localparam M = 3;
   localparam N = 4*M + 1;
   localparam LATENCY = 13;
+
+  // register map at this M and revision
+  localparam logic [15:0] CAP = 16'hD100 + ((REVISION == "metal") ? 16'h0010 : 16'h0000) + 16'(M);
+  localparam logic [7:0]  DC_ADDRESS = 8'h40 + 8'(2*(N-1));
+  localparam logic [7:0]  PAST_COEFFICIENTS = 8'h40 + 8'(2*N);
+
+  // The ECO revision's sticky clip flag (bit 15) and the metal revision's FLOOR (bit 7) are not
+  // modelled here, so STATUS is compared without them.
+  localparam logic [15:0] STATUS_UNMODELLED = (REVISION == "metal") ? 16'h8080 :
+                                              (REVISION == "eco") ? 16'h8000 : 16'h0000;
 
   reg         clk = 1'b0;
   reg         rst_n = 1'b0;
@@ -331,8 +343,11 @@ module tb_fwd;
 
   task automatic expect_register(input logic [7:0] address, input logic [15:0] value);
     logic [15:0] got;
+    logic [15:0] ignored;
     read_register(address, got);
-    if (got !== value) fail($sformatf("register %h reads %h, expected %h", address, got, value));
+    ignored = (address == 8'h02) ? STATUS_UNMODELLED : 16'h0000;
+    if ((got & ~ignored) !== (value & ~ignored))
+      fail($sformatf("register %h reads %h, expected %h", address, got, value));
   endtask
 
   task automatic capture_read(input bit set, input int memory, input int first, input int count,
@@ -478,7 +493,7 @@ module tb_fwd;
       $display("register read: word seen %0d edges after the command's acceptance", last_status_edge - accepted_at);
       if (last_status_edge - accepted_at != 6) fail("register read latency");
     end
-    expect_register(8'h00, 16'hD103);
+    expect_register(8'h00, CAP);
     expect_register(8'h04, 16'd8);
     expect_register(8'h06, 16'h1000);
     expect_register(8'h07, 16'd64);
@@ -497,10 +512,10 @@ module tb_fwd;
     write_register(8'h08, 16'hffff);
     expect_register(8'h08, 16'h03ff);
     write_register(8'h00, 16'h0000);
-    expect_register(8'h00, 16'hD103);
+    expect_register(8'h00, CAP);
     expect_register(8'h03, 16'h0000);
     expect_register(8'h2f, 16'h0000);
-    expect_register(8'h5a, 16'h0000);
+    expect_register(PAST_COEFFICIENTS, 16'h0000);
     write_register(8'h0b, 16'h5555);
     expect_register(8'h0b, 16'h0000);
     write_register(8'h01, 16'h00f8);
@@ -550,18 +565,18 @@ module tb_fwd;
       traffic(20, 10);
       write_register(8'h03, 16'd0);
       traffic(40, 0);
-      write_register(8'h58, 16'h3000 + 16'(set_number));
+      write_register(DC_ADDRESS, 16'h3000 + 16'(set_number));
       traffic(1, 0);
       write_register(8'h03, 16'd0);
       traffic(1, 0);
-      write_register(8'h58, 16'hd000);
-      write_register(8'h59, 16'h2000);
+      write_register(DC_ADDRESS, 16'hd000);
+      write_register(DC_ADDRESS + 8'd1, 16'h2000);
       traffic(1, 0);
       write_register(8'h03, 16'd0);
       traffic(1, 0);
       write_register(8'h03, 16'd0);
       traffic(200, 15);
-      expect_register(8'h58, 16'hd000);
+      expect_register(DC_ADDRESS, 16'hd000);
     end
     $display("coefficient sets done, %0d outputs checked", outputs_seen);
 
