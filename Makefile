@@ -147,10 +147,11 @@ LEVEL_BUILD.txdpd_eco := $(LEVEL_BUILD.txdpd) eco-source $(ECO_DIR)/synth/txdpd.
 LEVEL_BUILD.txdpd_metal := $(LEVEL_BUILD.txdpd_eco) metal-source $(METAL_DIR)/synth/txdpd.v metal-layout metal-handoff \
     metal-equiv
 LEVEL_BUILD.txdpd_m3 := m3-source m3-layout m3-handoff
-LEVEL_OWN.txdpd := signoff-own scan-enable-report
+LEVEL_OWN.txdpd := signoff-own scan-enable-report unit-fwd unit-est
 LEVEL_OWN.txdpd_eco := eco-signoff-own eco-paths
 LEVEL_OWN.txdpd_metal := metal-signoff-own metal-paths
-LEVEL_OWN.txdpd_m3 := m3-signoff-own m3-outline-bad m3-tree-paths
+LEVEL_OWN.txdpd_m3 := m3-signoff-own m3-outline-bad m3-tree-paths m3-cases-check m3-unit-fwd m3-unit-est \
+    m3-unit-bad m3-mutant-proof m3-mutant-taps-proof m3-column-proof m3-mutant-column-proof
 
 .PHONY: signoff signoff-own
 signoff: $(foreach level,$(LEVELS),$(LEVEL_BUILD.$(level)))
@@ -159,13 +160,12 @@ signoff: $(foreach level,$(LEVELS),$(LEVEL_BUILD.$(level)))
 	    $(MAKE) $(LEVEL_OWN.$(level)) || status=1; ) \
 	    exit $$status
 
-# The release bars on the three revisions, after a make signoff whose figures are recorded: a release run
+# The release bars on every level, after a make signoff whose figures are recorded: a release run
 # compares its figures with the record and cannot write it.
 .PHONY: release
 release:
-	signoff run signoff/txdpd.toml --release; status=$$?; \
-	    signoff run signoff/txdpd_eco.toml --release || status=1; \
-	    signoff run signoff/txdpd_metal.toml --release || status=1; \
+	status=0; \
+	    $(foreach level,$(LEVELS),signoff run signoff/$(level).toml --release || status=1; ) \
 	    exit $$status
 
 signoff-own: check-floorplan check-floorplan-bad reports reports-bad scan-sim scan-sim-bad xcheck xcheck-bad

@@ -81,6 +81,17 @@ m3_flow() {
 }
 background m3-flow m3_flow
 
+# Unit benches of both depths, their bad cases and the proofs of the derivative's mutant survivors
+unit_and_proofs() {
+  local part
+  for part in unit-fwd m3-unit-fwd m3-unit-bad m3-mutant-proof m3-mutant-taps-proof m3-column-proof \
+      m3-mutant-column-proof; do
+    echo "--- $part"
+    make "$part" || return 1
+  done
+}
+background unit-and-proofs unit_and_proofs
+
 step mutant-taps make mutant-taps
 step mutant-taps-proof make mutant-taps-proof
 step synthesis make synth
@@ -100,6 +111,7 @@ step eco-signoff-function collect eco-function
 step metal-signoff-function collect metal-function
 step m3-flow collect m3-flow
 step m3-signoff-function collect m3-function
+step unit-and-proofs collect unit-and-proofs
 
 for name in "${failures[@]}"; do
   echo "failed: $name"
