@@ -187,9 +187,10 @@ Derivative txdpd_m3
 -------------------
 
 The derivative's die is larger, so the deck divides it into 312 windows (24 x 13 of 9.832 x 9.242 um)
-and draws 63 a run. Its default draw and seeds 2 to 6 were run on the final GDS of run 010's layout in
-the working tree (the same DEF, md5 85054e8c..., as the clean clone's sign-off run, whose own default
-draw passed too), with ``make drc-windows-m3 M3_DRC_RUNS='build/drc/m3_default build/drc/m3_seed_*'``:
+and draws 63 a run. Its default draw and seeds 2 to 14 were run on the final GDS of run 010's layout in
+the working tree (DEF md5 85054e8c..., GDS md5 e72bf4d1...), seeds 7 to 14 four at a time at three
+cores each (2,131 to 2,287 s a draw) with nothing else of the project running, and their union was
+taken with ``make drc-windows-m3 M3_DRC_RUNS='build/drc/m3_default build/drc/m3_seed_*'``:
 
 ==============  =======  ======  =============  ===========  =====
 Draw            Verdict  Judged  Stock markers  New windows  Union
@@ -200,26 +201,55 @@ default         PARTIAL  0       169,826        63           63
 4               PARTIAL  0       164,912        22           148
 5               PARTIAL  0       168,270        10           158
 6               PARTIAL  0       168,750        11           169
+7               PARTIAL  0       170,460        5            174
+8               PARTIAL  0       166,723        11           185
+9               PARTIAL  0       167,517        5            190
+10              PARTIAL  0       165,795        5            195
+11              PARTIAL  0       166,610        4            199
+12              PARTIAL  0       165,361        8            207
+13              PARTIAL  0       162,445        3            210
+14              PARTIAL  0       165,980        2            212
 ==============  =======  ======  =============  ===========  =====
 
-The six draws cover 169 of the 312 windows, every one passed with no judged marker. These windows were
-not drawn::
+The fifteen draws cover 212 of the 312 windows, and every one passed with no judged marker. These
+100 windows were not drawn::
 
-    0-1, 4-7, 11-14, 16-31, 33, 37, 42-55, 57-58, 61-62, 67-72, 74-79, 81, 85, 91-98, 100, 102-103,
-    109, 115, 117-120, 127-128, 132-135, 141-144, 154, 157, 166-171, 173, 177, 191-193, 214-218, 229,
-    236-237, 239-241, 243, 250-251, 255, 262-266, 268, 274-275, 278, 280-281, 287-291, 294, 296-299,
-    301-304, 309-311
+    0-1, 4, 6, 13-14, 16, 18-22, 24-28, 30-31, 33, 37, 44-47, 49-51, 53-55, 57, 61, 67-69, 71, 74-75,
+    78-79, 81, 85, 91, 93-97, 100, 109, 115, 117-120, 128, 133, 141-144, 166-169, 177, 191-193,
+    214-217, 239-241, 251, 263-265, 274-275, 278, 280, 287-291, 294, 296-299, 301-304, 311
 
-As on the revisions, most of them lie over the capture macros in the south-west rows and along the
-die's edges.
+The script's map (``--map``) shows where they lie, north at the top, with # for a drawn window and . for
+one never drawn. Column c spans x = 9.832c to 9.832(c+1) um and row r spans y = 9.242r to
+9.242(r+1) um from the die's lower-left corner::
+
+                    012345678901234567890123
+    row 12  110.91 um ....##.#....#....######.
+    row 11  101.67 um ..########..##.#.######.
+    row 10   92.42 um ..#########.###########.
+    row  9   83.18 um ..#####################.
+    row  8   73.94 um ..####################..
+    row  7   64.70 um ..#######.#############.
+    row  6   55.45 um .#####################..
+    row  5   46.21 um .#######.####.#######...
+    row  4   36.97 um ..##.########.#####.#...
+    row  3   27.73 um ##..##..#.###.#####.#...
+    row  2   18.48 um #...#...#.###.#####...#.
+    row  1    9.24 um .....#..#.###.######....
+    row  0    0.00 um ..##.#.######..#.#.....#
+
+Most windows left lie in four places: the west edge (columns 0 and 1, x below 19.7 um, beside the TX-in
+pins), the south-west rows 0 to 3 over the six capture macros (x 13.8 to 96.3 um, y up to 44.2 um), the
+east edge (columns 21 to 23, x above 206.5 um, east of the east covariance column, which ends at
+x = 199.1 um, and beside the TX-out pins) and the north row 12 (y above 110.9 um). Each holds fewer cells
+than the windows of the core's middle, which the draw favours. The last four draws added 17 windows.
 
 Not done
 --------
 
 The requirement that every window of each revision's final layout be drawn before the release is
-not met. 76 windows of the base, 69 of the ECO revision and 87 of the metal revision were not checked
-by the deck (and 143 of the derivative's 312, whose release is still to come), among them the ECO's changed window 58 and 13 of the metal revision's 48 changed
-windows. The draw favours windows with many cells: the new windows per draw fell
+not met. 76 windows of the base, 69 of the ECO revision, 87 of the metal revision and 100 of the
+derivative's 312 were not checked by the deck, among them the ECO's changed window 58 and 13 of the
+metal revision's 48 changed windows. The draw favours windows with many cells: the new windows per draw fell
 from 34 to 0 to 3 after the tenth draw, and the windows left are the south-west rows over the capture
 macros, the south-east corner over and east of the east column of covariance macros, and the die's
 north and east edges, which hold few cells. The sign-off command offers no way to name the windows to draw, so more seeds

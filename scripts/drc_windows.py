@@ -249,11 +249,24 @@ def draws(patterns, gds_path, gds_hash, grid, window_count, failures, print_wind
     return union
 
 
+# Map of the drawn windows
+def print_map(union, grid):
+    columns, rows, pitch_x, pitch_y = grid
+    print(f"map: columns 0 to {columns - 1} from x = 0 in steps of {pitch_x:.3f} um, "
+          f"rows from y = 0 in steps of {pitch_y:.3f} um")
+    print(" " * 16 + "".join(str(column % 10) for column in range(columns)))
+    for row in reversed(range(rows)):
+        cells = "".join("#" if row * columns + column in union else "." for column in range(columns))
+        print(f"row {row:>2} {row * pitch_y:>7.2f} um {cells}  windows {row * columns}-{row * columns + columns - 1}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("config", help="sign-off configuration, for the GDS and DEF")
     parser.add_argument("runs", nargs="+", help="run folders or glob patterns")
     parser.add_argument("--windows", action="store_true", help="print each draw's windows")
+    parser.add_argument("--map", action="store_true",
+                        help="print the die's windows by row, north at the top: # drawn, . not drawn")
     parser.add_argument("--changed-from", metavar="CONFIG",
                         help="configuration of the layout this one was changed from")
     parser.add_argument("--base-runs", nargs="+", default=[], metavar="RUN",
@@ -285,6 +298,8 @@ def main():
     print(f"union: {len(union)} of {window_count} windows ({describe})")
     if every_window - union:
         print(f"not drawn: {ranges(sorted(every_window - union))}")
+    if arguments.map:
+        print_map(union, grid)
 
     # Windows the change left alone, drawn on the layout it started from
     if arguments.changed_from:
