@@ -447,8 +447,8 @@ first stage is scanned, so the 16 chains hold 8,370 flops, 523 or 524 each in th
 
 Outline. flow/floorplan.tcl derives the outline from the derivative's netlist before its first
 placement, in the steps of the base's derivation (Floorplan), and the floorplan check holds it from then
-on. The die area joins the derivative's limits as a goal on die_area_um2 once its first full pass is
-through.
+on. Since its first full pass (run 010) the outline below is fixed for the derivative: its limits hold
+die_area_um2 between 28,345 and 28,360 um2, and a change of outline is a change of the specification.
 
 ================================  ======================  ======================
 Step                              txdpd                   txdpd_m3
