@@ -244,15 +244,19 @@ names what covers each finding in run 010, the derivative's first full pass.
      - The outline is derived from the derivative's netlist before its first placement, and the
        floorplan check holds it from then on. The goal on die_area_um2 joins the derivative's limits
        after its first full pass.
-     - floorplan check in CI on the derivative (make m3-ci-place), passed on the placement of run 010
-       (231.660 x 115.830 um, 44.84%); its bad case make m3-outline-bad (the placed layout without
-       its top twenty rows), not yet run; the die_area_um2 goal once it joins the limits
+     - floorplan check in CI on the derivative (make m3-ci-place), passed on the placements of runs
+       010 and 011 (231.660 x 115.830 um, 44.84%); its bad case make m3-outline-bad (the placed layout
+       without its top twenty rows) fails as it must; the die_area_um2 goal of 28,345 to 28,360 um2 in
+       the derivative's limits (run 011)
    * - D6
      - minor
      - The plan gave 23 entries to every bank, but with T = 91 bank 3 holds 22.
      - Text corrected: banks 0 to 2 hold 23 entries and bank 3 holds 22.
      - bench at M = 3: covariance addressing of the last entry of each bank (entries 88 to 90 at
-       address 22 of banks 0 to 2, entry 87 at address 21 of bank 3)
+       address 22 of banks 0 to 2, entry 87 at address 21 of bank 3). Broken copies with a wrong read
+       address for entry 87, 88, 89 or 90, entry 89 written into bank 3, only in the initial write or
+       in every write, and entry 90 written back into the copy being read each fail the bench (runs
+       010 and 011)
    * - D7
      - minor
      - The derivative's LEF, Liberty and GDS would carry the top cell name txdpd for a block of
@@ -333,3 +337,42 @@ constant bit of the denominator's saturation value), 15
 (clock_gate.v:13, SE stuck at 1 on the estimator's clock gate), 22 (est_seq.v:174, weight_clear),
 101 (est_vec.v:188, the w_re write of entry 8) and 109 (recip.v:46, the step counter). They were
 not answered here.
+
+Mutant survivors of the derivative
+----------------------------------
+
+The sign-off draw on the derivative's RTL catches 17 of 20 mutants in control logic and leaves three
+survivors. Each is proved unobservable in a scope of its own on the derivative's sources at M = 3,
+and sign-off still counts all three, because it does not take these proofs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 36 20
+
+   * - Mutant
+     - Change
+     - Outcome
+     - Shown by
+   * - 92, est_seq.v:273
+     - Bit 4 of g_column's next value is held at 0.
+     - Proved unobservable. g_column walks the 91 entries of the triangle, one a cycle while
+       g_issue is high, and then stands at 13 for one cycle before the idle state clears it. It
+       never exceeds N = 13, so bit 4 is never set. SBY with abc pdr proves g_column <= N on
+       est_seq with every input free after a first cycle of reset (tests/mutants/column_scoped.sby).
+       The same proof fails with a bound of 12, without the first reset, with g_issue held one cycle
+       longer and with a row that wraps one column late. The equivalence check also proves the
+       mutated est_seq equal to est_seq at every output, after one reset cycle and with every input
+       free after it, later resets included, and refuses bit 3 held at 0. A 16-cycle reset is one
+       of those runs. The same check started by 16 reset cycles gave no answer in 840 s.
+     - make m3-column-proof; make m3-mutant-column-proof
+   * - 101, coef.v:76
+     - As 102 of the base.
+     - Proved unobservable by the base's proof on the derivative's coefficient register (13
+       entries), with the same control refused.
+     - make m3-mutant-proof
+   * - 103, taps.v:41
+     - As 100 of the base.
+     - Proved unobservable at the tap line's ports behind the basis generator at M = 3, and refused
+       on the same three bad cases as at M = 2.
+     - make m3-mutant-taps-proof
+

@@ -16,7 +16,8 @@ status bit and the revision number to the routed ECO revision with the spare gat
 and their places, the base layers and the upper metal (V5 to M9) are those of the ECO revision. The
 three are interchangeable in the floorplan of the chip. ``make handoff``, ``make eco-handoff`` and
 ``make metal-handoff`` write the views into build/pnr/handoff/, build/eco/pnr/handoff/ and
-build/metal/pnr/handoff/. ``make signoff`` builds all three from a clean checkout and signs them off.
+build/metal/pnr/handoff/. ``make signoff`` builds all four levels from a clean checkout, the derivative's views included, and
+signs them off.
 
 The derivative txdpd_m3 is a fourth deliverable. It is the metal revision's function at M = 3 in a
 layout of its own, so it is not interchangeable with the revisions in the floorplan of the chip.
@@ -85,7 +86,7 @@ the mean arrival of the clock at the port registers. The CFR and DAC-interface n
 capture on the same clock spine with no retiming FIFO, so the chip's spine must deliver clk to this
 block's pin with the same latency, within the skew that the neighbors' budgets allow. The derivative
 has a clock tree of its own on its larger die, held to the same limits of 350 ps insertion delay and
-80 ps skew; run 010 measured 253.0 ps and 29.8 ps at SS.
+80 ps skew; runs 010 and 011 measured 253.0 ps and 29.8 ps at SS.
 
 =============  =========  ========  ==================================================
 Interface      Edge       Budget    Meaning

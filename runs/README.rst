@@ -6,7 +6,7 @@ overflow is the global router's count over the real tracks; DRC is the kit deck'
 reads it, with the stock classes left out. A record of each run is in the file named in the first
 column. runs/signoff.csv holds the figures that run 009 recorded for the three revisions (rows
 txdpd, txdpd_eco and txdpd_metal) and run 010 for the derivative (rows txdpd_m3), against which every
-later sign-off run is compared. The rows of
+later sign-off run is compared; run 011 recorded the same figures for all four. The rows of
 runs 007 and 009 give the base, and the figures of the other revisions are in their records.
 
 =============================  ==================  ======  =====  =====  ========  ======  ============
@@ -22,9 +22,11 @@ Run                            Stage reached       WNS     TNS    Hold   Overflo
 008_metal_revision             metal GDS, checks   +22.3   0      +1.7   0         0       7,652 cells
 009_release_1_1                all three, PASS     +23.0   0      +1.7   0         0       7,643 cells
 010_derivative_m3              m3, SIGNOFF PASS    +20.1   0      +11.1  0         0       9,167 cells
+011_release_1_2                all four, PASS      +20.1   0      +1.7   0         0       9,167 cells
 =============================  ==================  ======  =====  =====  ========  ======  ============
 
-The synthesis slack of run 001 is the tool's estimate with ideal wires before placement. The areas are
+Run 011's row gives the worst setup and hold slack over its four levels and the derivative's cell
+area. The synthesis slack of run 001 is the tool's estimate with ideal wires before placement. The areas are
 standard-cell areas, without macros (3,511 um2). drc_windows.rst records the DRC draws made on the
 layouts of run 007, which are those of runs 005 and 006, and on the metal revision's layout of run 009.
 

@@ -34,16 +34,18 @@ order of the CI steps only. The RTL is frozen at commit 15be429 (doc/spec.rst, R
 three late changes are patches in eco/ and scripts on the routed layouts, each proved equal to the
 frozen RTL with the changes made up to it.
 
-The derivative txdpd_m3 (M = 3, 13 unknowns) had its first full pass in run 010: the metal
-revision's RTL at M = 3 with the top renamed, its own outline derived from its netlist (core 231.660 x
-115.830 um, 4,290 sites by 429 rows, 44.84% starting utilization, die 235.980 x 120.150 um =
-28,353.0 um2), and its own layout by the base's flow stages. `make signoff LEVELS=txdpd_m3` on a clean
-clone of commit 8d0c7e7 gave SIGNOFF PASS txdpd_m3 (28 passed), and every own check passed on its
-layout (the scan shift simulation after its time limit was raised, runs/010). Its sustained run measures the update interval at 13 unknowns, 256 cycles, instead of scaling
-it. The die-area goal of its limits is still to come, so this pass is not its release. The flow
-changes that the derivative needed (the design's name, the lane channel's rule, no ECO rooms outside
-the base) leave the three released layouts as they were: rebuilt on a clean clone of commit 6d3adea,
-their DEFs have the md5 of release 1.1.
+The derivative txdpd_m3 (M = 3, 13 unknowns) is the metal revision's RTL at M = 3 with the top
+renamed, with its own outline derived from its netlist in run 010 (core 231.660 x 115.830 um, 4,290
+sites by 429 rows, 44.84% starting utilization, die 235.980 x 120.150 um = 28,353.0 um2) and its own
+layout by the base's flow stages. That outline is now fixed by the die-area goal of its limits (28,345
+to 28,360 um2). Its sustained run measures the update interval at 13 unknowns, 256 cycles, instead
+of scaling it.
+
+Release 1.2, which adds the derivative to the three revisions, is in progress. `make signoff` on a
+clean clone of commit 29ef713 (run 011) rebuilt all four levels, the three revisions to the DEFs of
+release 1.1 and the derivative to run 010's, and gave SIGNOFF PASS for txdpd (28 passed), txdpd_eco
+(29), txdpd_metal (29) and txdpd_m3 (28, with the die-area goal), and every own check passed on the
+four layouts. `make release` has not been run on it yet, so release 1.2 is not cut.
 
 Open points and limits of what was checked:
 
@@ -63,12 +65,22 @@ Open points and limits of what was checked:
   mutant-proof`), but the sign-off's draw still counts both as survivors (doc/design_review.rst). The
   sign-off draw on the metal revision's RTL has no mutant on its new lines; of 16 such mutants run by
   hand, one survives, which ignores bit 0 of UPD_INTERVAL, a bit that is always 0 at M = 2 (runs/008).
-- The derivative's DRC draws (the default draw and seeds 2 to 6, all passed) cover 169 of its 312
-  windows (runs/drc_windows.rst). Its sign-off mutant draw leaves three control survivors (85%, 17 of 20):
-  est_seq.v:273 (bit 4 of a column count that never exceeds 12 at M = 3, argued from the RTL, not
-  proved) and the two lost resets that the revisions' proofs cover at M = 2, which were not repeated at
-  M = 3 (runs/010). The antenna check is N/A in every run of the four levels, in the command's words
-  "the kit has no antenna rules".
+- The derivative's DRC draws (the default draw and seeds 2 to 14, all passed) cover 212 of its 312
+  windows. The 100 windows never drawn lie along the west and east edges, over the capture macros in
+  the south-west and along the north edge (runs/drc_windows.rst has their map), and were not checked.
+- The derivative's sign-off mutant draw leaves three control survivors (85%, 17 of 20), and sign-off
+  counts them although each is proved unobservable in scope on its sources: est_seq.v:273 (`make
+  m3-column-proof`, `make m3-mutant-column-proof`), coef.v:76 (`make m3-mutant-proof`) and taps.v:41
+  (`make m3-mutant-taps-proof`), doc/design_review.rst. The equivalence proof of est_seq.v:273 starts
+  from one reset cycle, because from 16 it gave no answer in 840 s.
+- Two broken copies of the derivative's covariance addressing are caught narrowly (runs/011): a wrong
+  address for entry 89, or its write into the wrong bank, changes three coefficient readback words by
+  one LSB and no output sample, and a wrong initial write of entry 89 is caught only by the bench runs
+  with more than one block, because the macro models start at zero.
+- The antenna check is N/A in every run of the four levels, in the command's words "the kit has no
+  antenna rules".
+- `make signoff` must run serially: under `make -j2` the floorplan's checksum read the synthesized
+  netlist before it was written, since flow/pnr.mk does not name it as a prerequisite.
 - The worst hold path of all three revisions is a scan-in port path in functional mode, with +1.7 ps
   (base and metal revision) and +1.8 ps (ECO revision) of slack at FF.
 - The denominator floor took 78 cells against the plan's estimate of about 50 gates, and the stage
@@ -79,11 +91,11 @@ Open points and limits of what was checked:
 
 ## Targets and results
 
-Figures come from run 009, `make signoff` and `make release` on a clean clone of commit 7ce4b28
-(runs/README.rst lists the runs), unless the column says otherwise. The derivative's column comes from
-run 010, `make signoff LEVELS=txdpd_m3` on a clean clone of commit 8d0c7e7.
+Figures come from run 011, `make signoff` on a clean clone of commit 29ef713 (runs/README.rst lists
+the runs); the three revisions' figures are those of run 009, the run of release 1.1, and the
+derivative's those of run 010.
 
-| Target | Limit | Base | ECO revision | Metal revision | txdpd_m3 (run 010) | Source |
+| Target | Limit | Base | ECO revision | Metal revision | txdpd_m3 | Source |
 |---|---|---|---|---|---|---|
 | Clock period, functional | 943 ps | setup slack +23.0 ps at SS | +22.3 ps | +22.3 ps | +20.1 ps | sign-off |
 | Scan shift clock, with scan_en timed | 10 ns | setup slack +6,258 ps at SS | +6,258 ps | +6,258 ps | +6,323 ps | sign-off |
@@ -92,7 +104,7 @@ run 010, `make signoff LEVELS=txdpd_m3` on a clean clone of commit 8d0c7e7.
 | Clock skew at SS | at most 80 ps | 28.8 ps | 28.8 ps | 28.8 ps | 29.8 ps | scripts/clock_report.tcl |
 | SLVT share of cells | at most 25% | 8.6% | 8.6% | 8.6% | 10.4% | scripts/vt_share.tcl |
 | Static IR drop per rail | at most 3% | 1.1% (estimate) | 1.1% (estimate) | 1.1% (estimate) | 1.1% (estimate) | sign-off |
-| Outline, die area | 24,980 to 24,995 um2 | 24,987 um2 (221.40 x 112.86 um) | same | same | 28,353 um2 (235.98 x 120.15 um), goal to come | sign-off, goals |
+| Outline, die area | 24,980 to 24,995 um2 | 24,987 um2 (221.40 x 112.86 um) | same | same | 28,353 um2 (235.98 x 120.15 um), goal 28,345 to 28,360 um2 | sign-off, goals |
 | Core outline | 2:1 at 45% starting utilization | 217.08 x 108.54 um at 44.93% | same | same | 231.66 x 115.83 um at 44.84% | scripts/check_floorplan.tcl |
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7, straps on M8 and M9 | same | same, V5 to M9 held | signals M2 to M7, straps on M8 and M9 | sign-off, check_floorplan |
 | Scan | full scan, 16 chains | 16 chains of 428 or 429 flops, shift simulated | chain 7 has 429 | as ECO revision | 16 chains of 523 or 524 flops, shift simulated | tests/scan |
@@ -103,7 +115,7 @@ run 010, `make signoff LEVELS=txdpd_m3` on a clean clone of commit 8d0c7e7.
 | Cells | about 50,000 | 45,802 synthesized, 52,511 placed | 46,202 synthesized, 52,607 placed | 45,842 synthesized, 52,607 placed | 55,034 synthesized, 62,450 placed | sign-off |
 | Cells moved after freeze | at most 2% (1,050) | - | 0 | 0 (limit 0) | - | sign-off, frozen |
 | Cells added after freeze | the changes | - | 96 | 0 (limit 0), 28 spare gates used | - | sign-off, frozen |
-| DRC and router violations | none | 0 in 200 drawn windows of 276, router 0 | 0 in 207 of 276, router 0 | 0 in 189 of 276 (35 of 48 changed), router 0 | 0 in 169 drawn windows of 312, router 0 | sign-off, runs/drc_windows.rst |
+| DRC and router violations | none | 0 in 200 drawn windows of 276, router 0 | 0 in 207 of 276, router 0 | 0 in 189 of 276 (35 of 48 changed), router 0 | 0 in 212 drawn windows of 312, router 0 | sign-off, runs/drc_windows.rst |
 
 ## Building and testing
 
@@ -118,18 +130,21 @@ own checks, the floorplan check and its bad case, the equivalence proof of the p
 against the RTL, and the early sign-off of the placed design. The same function checks run for the
 ECO and the metal revision, with their synthesis and early sign-off. The derivative gets its function
 checks, synthesis, flow through global placement with the floorplan check, the bad case of its
-outline, the proof of its placed netlist and its early sign-off. The four levels' function checks and
-the derivative's flow run side by side with the base's flow. It ends with a line `N passed, M failed`.
-On commits 3b16e29 and 4cc3106 it passed 20 of 20 in 24 and 21 minutes, each time with three DRC
-draws sharing the machine, so the time alone was not measured.
+outline, the proof of its placed netlist and its early sign-off, and the check that its committed
+cases equal a fresh run of its generator. The unit benches of the forward path at both depths, the
+derivative's unit bad cases and the proofs of its three mutant survivors run in one more chain. The
+four levels' function checks and these chains run side by side with the base's flow. It ends with a
+line `N passed, M failed`. On commit 29ef713 it passed 22 of 22 in 22 min 54 s while the build of run
+011 shared the machine, so the time alone was not measured.
 
 `make signoff` rebuilds the four levels from a clean checkout to GDS (the base by flow/, the ECO
 revision by eco/ on the routed base, the metal revision by eco/ on the routed ECO revision, and the
 derivative by flow/ in build/m3), proves each netlist of the late changes, runs the sign-off command on
-the four configurations and the project's own checks on the four layouts, and records the figures in
-runs/signoff.csv. `make signoff LEVELS=txdpd_m3` (or any list of txdpd, txdpd_eco, txdpd_metal and
+the four configurations and the project's own checks on the four layouts (with the unit benches, and
+the derivative's cases check, unit bad cases and survivor proofs), and records the figures in
+runs/signoff.csv. It must run serially (no `-j`). `make signoff LEVELS=txdpd_m3` (or any list of txdpd, txdpd_eco, txdpd_metal and
 txdpd_m3) builds and signs off only those levels and the levels they start from. `make release`
-then applies the release bars to all three, against the figures just recorded. `make handoff`, `make
+then applies the release bars to the same levels, against the figures just recorded. `make handoff`, `make
 eco-handoff`, `make metal-handoff` and `make m3-handoff` write the hand-off views of each level
 (doc/integration.rst); the derivative's views are named txdpd_m3.
 
