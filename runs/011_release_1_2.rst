@@ -209,10 +209,17 @@ bits 15 (CLIP) and 7 (FLOOR), which it does not model; the top-level bench check
 Continuous integration
 ----------------------
 
-``bash .ci/run`` on a clean clone of commit 29ef713 with an empty HOME passed 22 of 22 in 22 min 54 s,
-while the build phase of this run shared the machine (load up to 40 on 15 cores), so it is not the time
-of CI alone. The new chain of unit benches, unit bad cases and the derivative's proofs ran beside the
-flow and ended before the function checks. CI alone has not been timed yet.
+``bash .ci/run`` on a clean clone of commit 29ef713 with an empty HOME passed 22 of 22 in 22 min 54 s
+while the build phase of this run shared the machine. After the run, on a clean clone of commit
+b0a3afd with nothing else running, it passed 22 of 22 in 22 min 18 s, about two minutes over the
+aim of 20. The time is held by the steps that run one after another in the foreground: synthesis
+(146 s), the flow through global placement (360 s), the floorplan's bad case (137 s), the proof of the
+placed netlist (43 s), the early sign-off (283 s) and the ECO and metal revisions' synthesis and early
+sign-off (342 s together), 1,321 s in all. Every check in the background (the four levels' function
+checks, the derivative's flow and the chain of unit benches and proofs) had ended before it was
+collected, so it adds no time of its own but slows the foreground steps, since the machine's 15
+cores are shared. Nothing was moved out of CI for this run; the full estimator unit benches (2 and 4
+minutes) were kept out of it from the start and run in ``make signoff``.
 
 Not done, and what failed
 -------------------------
@@ -220,6 +227,6 @@ Not done, and what failed
 Nothing failed in this run, so signoff/pending has no row. ``make release`` was not run in this
 session, so release 1.2 is not cut yet: the release bars on the four levels follow on this clone. The
 derivative's DRC draws cover 212 of its 312 windows, and the revisions' draws are as in
-runs/drc_windows.rst, so not every window has been drawn. CI has not been timed with nothing else
-running. The first attempt with ``make -j2`` found that the floorplan stage's checksum does not name
+runs/drc_windows.rst, so not every window has been drawn. CI alone takes 22 min 18 s, over the aim of
+20 minutes. The first attempt with ``make -j2`` found that the floorplan stage's checksum does not name
 the netlist as a prerequisite; that rule is unchanged.

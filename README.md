@@ -134,8 +134,9 @@ outline, the proof of its placed netlist and its early sign-off, and the check t
 cases equal a fresh run of its generator. The unit benches of the forward path at both depths, the
 derivative's unit bad cases and the proofs of its three mutant survivors run in one more chain. The
 four levels' function checks and these chains run side by side with the base's flow. It ends with a
-line `N passed, M failed`. On commit 29ef713 it passed 22 of 22 in 22 min 54 s while the build of run
-011 shared the machine, so the time alone was not measured.
+line `N passed, M failed`. On commit b0a3afd, with nothing else running, it passed 22 of 22 in 22 min
+18 s, about two minutes over the aim of 20, held by the base's flow and the three early sign-offs that
+run one after another (runs/011).
 
 `make signoff` rebuilds the four levels from a clean checkout to GDS (the base by flow/, the ECO
 revision by eco/ on the routed base, the metal revision by eco/ on the routed ECO revision, and the
