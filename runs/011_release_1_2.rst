@@ -206,6 +206,33 @@ term from coefficient N-2, the oldest tap never loaded, PAIRS = M/2 (a third tap
 at M = 2), the estimator's oldest regressor tap never loaded, g rounded by 17 bits; each fails the
 bench that reads the unit. On the ECO and metal revisions the forward bench compares STATUS without
 bits 15 (CLIP) and 7 (FLOOR), which it does not model; the top-level bench checks both.
+Release bars
+------------
+
+``make release`` then ran ``signoff run --release`` on the four configurations in the same clone, on
+the same layouts, and passed in 2 h 2 min. A test of the flow's make rules at two threads
+(synthesis of both depths and the flow through global placement) shared the machine for about 15
+minutes of it::
+
+    signoff run signoff/txdpd.toml --release
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS txdpd: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    signoff run signoff/txdpd_eco.toml --release
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS txdpd_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    signoff run signoff/txdpd_metal.toml --release
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS txdpd_metal: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    signoff run signoff/txdpd_m3.toml --release
+    PASS  record       22 of 22 items passed
+    SIGNOFF PASS txdpd_m3: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The record check compares each level's figures with the rows that ``make signoff`` had written to
+runs/signoff.csv, and every figure of the four levels was within its tolerance. The derivative's
+figures in its release run were those of the sign-off run (setup +20.1 ps, hold +11.1 ps, power
+102.55 mW, 55,034 cells at synthesis, die 28,353 um2, interval 256 and update 184 cycles at 13
+unknowns, 72 cycles of margin).
+
 Continuous integration
 ----------------------
 
@@ -224,8 +251,7 @@ minutes) were kept out of it from the start and run in ``make signoff``.
 Not done, and what failed
 -------------------------
 
-Nothing failed in this run, so signoff/pending has no row. ``make release`` was not run in this
-session, so release 1.2 is not cut yet: the release bars on the four levels follow on this clone. The
+Nothing failed in this run or in the release bars, so signoff/pending has no row. The
 derivative's DRC draws cover 212 of its 312 windows, and the revisions' draws are as in
 runs/drc_windows.rst, so not every window has been drawn. CI alone takes 22 min 18 s, over the aim of
 20 minutes. The first attempt with ``make -j2`` found that the floorplan stage's checksum does not name

@@ -22,13 +22,14 @@ Run                            Stage reached       WNS     TNS    Hold   Overflo
 008_metal_revision             metal GDS, checks   +22.3   0      +1.7   0         0       7,652 cells
 009_release_1_1                all three, PASS     +23.0   0      +1.7   0         0       7,643 cells
 010_derivative_m3              m3, SIGNOFF PASS    +20.1   0      +11.1  0         0       9,167 cells
-011_release_1_2                all four, PASS      +20.1   0      +1.7   0         0       9,167 cells
+011_release_1_2                all four, released  +20.1   0      +1.7   0         0       9,167 cells
 =============================  ==================  ======  =====  =====  ========  ======  ============
 
 Run 011's row gives the worst setup and hold slack over its four levels and the derivative's cell
 area. The synthesis slack of run 001 is the tool's estimate with ideal wires before placement. The areas are
 standard-cell areas, without macros (3,511 um2). drc_windows.rst records the DRC draws made on the
-layouts of run 007, which are those of runs 005 and 006, and on the metal revision's layout of run 009.
+layouts of run 007, which are those of runs 005 and 006, on the metal revision's layout of run 009 and on
+the derivative's layout of run 010, which run 011 rebuilt.
 
 Other runs that were read but decided nothing new: the first placement of the M = 3 netlist (+22 ps
 before the clock tree) and its routing (+14.8 ps setup, +9.5 ps hold), which set up the flow's stages,

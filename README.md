@@ -23,29 +23,26 @@ doc/images/layout_m3.png and doc/images/congestion_m3.png (`make m3-image m3-con
 
 ## Status
 
-Release 1.1 was cut at commit db0d7fd, which completed runs/009_release_1_1.rst. It adds the metal
-revision to release 1.0 (commit bf72564, run 007), whose two revisions keep their RTL, scripts and
-layouts: their DEFs rebuilt in run 009 have the same md5 as in run 007. `make signoff` on a clean
-clone of commit 7ce4b28 gave SIGNOFF PASS for the three configurations, signoff/txdpd.toml (base),
-signoff/txdpd_eco.toml (ECO revision) and signoff/txdpd_metal.toml (metal revision), and every own
-check passed on the three layouts. `make release` then passed the release bars on all three against
-the figures just recorded (run 009). The commits after 7ce4b28 change documents, run records and the
-order of the CI steps only. The RTL is frozen at commit 15be429 (doc/spec.rst, RTL freeze). The
-three late changes are patches in eco/ and scripts on the routed layouts, each proved equal to the
-frozen RTL with the changes made up to it.
+Release 1.2 adds the derivative txdpd_m3 to the three revisions of release 1.1, and is cut at the
+commit that completes runs/011_release_1_2.rst. `make signoff` on a clean clone of commit 29ef713
+(run 011) rebuilt all four levels, the three revisions to the DEFs of release 1.1 and the derivative
+to run 010's, and gave SIGNOFF PASS for txdpd (28 passed), txdpd_eco (29), txdpd_metal (29) and
+txdpd_m3 (28, with the die-area goal), and every own check passed on the four layouts. `make release`
+then passed the release bars on all four against the figures just recorded (29, 30, 30 and 29
+passed). The commits after 29ef713 change documents and run records only.
+
+Release 1.1 was cut at commit db0d7fd (run 009) and added the metal revision to release 1.0 (commit
+bf72564, run 007). The base and ECO revisions keep their RTL, scripts and layouts in every release:
+their DEFs rebuilt in runs 009 and 011 have the same md5 as in run 007. The RTL is frozen at commit
+15be429 (doc/spec.rst, RTL freeze). The three late changes are patches in eco/ and scripts on the
+routed layouts, each proved equal to the frozen RTL with the changes made up to it.
 
 The derivative txdpd_m3 (M = 3, 13 unknowns) is the metal revision's RTL at M = 3 with the top
 renamed, with its own outline derived from its netlist in run 010 (core 231.660 x 115.830 um, 4,290
 sites by 429 rows, 44.84% starting utilization, die 235.980 x 120.150 um = 28,353.0 um2) and its own
-layout by the base's flow stages. That outline is now fixed by the die-area goal of its limits (28,345
+layout by the base's flow stages. That outline is fixed by the die-area goal of its limits (28,345
 to 28,360 um2). Its sustained run measures the update interval at 13 unknowns, 256 cycles, instead
 of scaling it.
-
-Release 1.2, which adds the derivative to the three revisions, is in progress. `make signoff` on a
-clean clone of commit 29ef713 (run 011) rebuilt all four levels, the three revisions to the DEFs of
-release 1.1 and the derivative to run 010's, and gave SIGNOFF PASS for txdpd (28 passed), txdpd_eco
-(29), txdpd_metal (29) and txdpd_m3 (28, with the die-area goal), and every own check passed on the
-four layouts. `make release` has not been run on it yet, so release 1.2 is not cut.
 
 Open points and limits of what was checked:
 
@@ -92,8 +89,8 @@ Open points and limits of what was checked:
 ## Targets and results
 
 Figures come from run 011, `make signoff` on a clean clone of commit 29ef713 (runs/README.rst lists
-the runs); the three revisions' figures are those of run 009, the run of release 1.1, and the
-derivative's those of run 010.
+the runs), the run of release 1.2. They equal those of run 009 for the three revisions and of run
+010 for the derivative.
 
 | Target | Limit | Base | ECO revision | Metal revision | txdpd_m3 | Source |
 |---|---|---|---|---|---|---|
