@@ -23,8 +23,8 @@ doc/images/layout_m3.png and doc/images/congestion_m3.png (`make m3-image m3-con
 
 ## Status
 
-Release 1.2 adds the derivative txdpd_m3 to the three revisions of release 1.1, and is cut at the
-commit that completes runs/011_release_1_2.rst. `make signoff` on a clean clone of commit 29ef713
+Release 1.2 adds the derivative txdpd_m3 to the three revisions of release 1.1. It was cut at commit
+730de5b, which completed runs/011_release_1_2.rst. `make signoff` on a clean clone of commit 29ef713
 (run 011) rebuilt all four levels, the three revisions to the DEFs of release 1.1 and the derivative
 to run 010's, and gave SIGNOFF PASS for txdpd (28 passed), txdpd_eco (29), txdpd_metal (29) and
 txdpd_m3 (28, with the die-area goal), and every own check passed on the four layouts. `make release`
