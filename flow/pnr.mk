@@ -61,7 +61,7 @@ check-floorplan-bad: $(PNR_DIR)/2_place.def $(PNR_DIR)/scan_chains.txt scripts/c
 	        echo "bad case failed as it must"; else echo "bad case was not caught"; exit 1; fi
 
 # Floorplan stages
-$(PNR_DIR)/1_1_floorplan.sha256: FORCE
+$(PNR_DIR)/1_1_floorplan.sha256: $(NETLIST) FORCE
 	$(call pnr_checksum,$(NETLIST) flow/floorplan.tcl $(PNR_COMMON))
 
 $(PNR_DIR)/1_1_floorplan.odb: $(PNR_DIR)/1_1_floorplan.sha256

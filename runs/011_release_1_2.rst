@@ -255,4 +255,4 @@ Nothing failed in this run or in the release bars, so signoff/pending has no row
 derivative's DRC draws cover 212 of its 312 windows, and the revisions' draws are as in
 runs/drc_windows.rst, so not every window has been drawn. CI alone takes 22 min 18 s, over the aim of
 20 minutes. The first attempt with ``make -j2`` found that the floorplan stage's checksum does not name
-the netlist as a prerequisite; that rule is unchanged.
+the netlist as a prerequisite. That rule was left as it was for the release and fixed after it.

@@ -29,7 +29,7 @@ Release 1.2 adds the derivative txdpd_m3 to the three revisions of release 1.1. 
 to run 010's, and gave SIGNOFF PASS for txdpd (28 passed), txdpd_eco (29), txdpd_metal (29) and
 txdpd_m3 (28, with the die-area goal), and every own check passed on the four layouts. `make release`
 then passed the release bars on all four against the figures just recorded (29, 30, 30 and 29
-passed). The commits after 29ef713 change documents and run records only.
+passed). The commits from 29ef713 to 730de5b change documents and run records only.
 
 Release 1.1 was cut at commit db0d7fd (run 009) and added the metal revision to release 1.0 (commit
 bf72564, run 007). The base and ECO revisions keep their RTL, scripts and layouts in every release:
@@ -76,8 +76,11 @@ Open points and limits of what was checked:
   with more than one block, because the macro models start at zero.
 - The antenna check is N/A in every run of the four levels, in the command's words "the kit has no
   antenna rules".
-- `make signoff` must run serially: under `make -j2` the floorplan's checksum read the synthesized
-  netlist before it was written, since flow/pnr.mk does not name it as a prerequisite.
+- Every recorded `make signoff` ran serially. In run 011 a first attempt under `make -j2` stopped at
+  once, because the floorplan's checksum read the synthesized netlist before it was written. After
+  release 1.2, flow/pnr.mk names the netlist as that checksum's prerequisite, and `make -j2
+  floorplan` and `make -j2 m3-ci-place` from an empty build then ran synthesis first. No whole `make
+  signoff` has run in parallel.
 - The worst hold path of all three revisions is a scan-in port path in functional mode, with +1.7 ps
   (base and metal revision) and +1.8 ps (ECO revision) of slack at FF.
 - The denominator floor took 78 cells against the plan's estimate of about 50 gates, and the stage
@@ -140,7 +143,7 @@ revision by eco/ on the routed base, the metal revision by eco/ on the routed EC
 derivative by flow/ in build/m3), proves each netlist of the late changes, runs the sign-off command on
 the four configurations and the project's own checks on the four layouts (with the unit benches, and
 the derivative's cases check, unit bad cases and survivor proofs), and records the figures in
-runs/signoff.csv. It must run serially (no `-j`). `make signoff LEVELS=txdpd_m3` (or any list of txdpd, txdpd_eco, txdpd_metal and
+runs/signoff.csv. Every recorded run was made serially (no `-j`). `make signoff LEVELS=txdpd_m3` (or any list of txdpd, txdpd_eco, txdpd_metal and
 txdpd_m3) builds and signs off only those levels and the levels they start from. `make release`
 then applies the release bars to the same levels, against the figures just recorded. `make handoff`, `make
 eco-handoff`, `make metal-handoff` and `make m3-handoff` write the hand-off views of each level
