@@ -187,10 +187,11 @@ Derivative txdpd_m3
 -------------------
 
 The derivative's die is larger, so the deck divides it into 312 windows (24 x 13 of 9.832 x 9.242 um)
-and draws 63 a run. Its default draw and seeds 2 to 14 were run on the final GDS of run 010's layout in
-the working tree (DEF md5 85054e8c..., GDS md5 e72bf4d1...), seeds 7 to 14 four at a time at three
-cores each (2,131 to 2,287 s a draw) with nothing else of the project running, and their union was
-taken with ``make drc-windows-m3 M3_DRC_RUNS='build/drc/m3_default build/drc/m3_seed_*'``:
+and draws 63 a run. Its default draw and seeds 2 to 22 were run on the final GDS of run 010's layout in
+the working tree (DEF md5 85054e8c..., GDS md5 e72bf4d1...), which run 011 rebuilt for release 1.2.
+Seeds 7 to 22 ran four at a time at three cores each (1,631 to 2,287 s a draw) with nothing else of
+the project running, seeds 15 to 22 after the release run, and their union was taken with ``make
+drc-windows-m3 M3_DRC_RUNS='build/drc/m3_default build/drc/m3_seed_*'``:
 
 ==============  =======  ======  =============  ===========  =====
 Draw            Verdict  Judged  Stock markers  New windows  Union
@@ -209,45 +210,54 @@ default         PARTIAL  0       169,826        63           63
 12              PARTIAL  0       165,361        8            207
 13              PARTIAL  0       162,445        3            210
 14              PARTIAL  0       165,980        2            212
+15              PARTIAL  0       163,210        5            217
+16              PARTIAL  0       168,447        4            221
+17              PARTIAL  0       166,902        1            222
+18              PARTIAL  0       165,510        1            223
+19              PARTIAL  0       169,445        2            225
+20              PARTIAL  0       167,258        1            226
+21              PARTIAL  0       170,438        1            227
+22              PARTIAL  0       167,036        2            229
 ==============  =======  ======  =============  ===========  =====
 
-The fifteen draws cover 212 of the 312 windows, and every one passed with no judged marker. These
-100 windows were not drawn::
+The 23 draws cover 229 of the 312 windows, and every one passed with no judged marker. These 83
+windows were not drawn::
 
-    0-1, 4, 6, 13-14, 16, 18-22, 24-28, 30-31, 33, 37, 44-47, 49-51, 53-55, 57, 61, 67-69, 71, 74-75,
-    78-79, 81, 85, 91, 93-97, 100, 109, 115, 117-120, 128, 133, 141-144, 166-169, 177, 191-193,
-    214-217, 239-241, 251, 263-265, 274-275, 278, 280, 287-291, 294, 296-299, 301-304, 311
+    0-1, 4, 13, 16, 20-21, 24-28, 30, 33, 37, 44-47, 50-51, 53, 55, 57, 61, 67-69, 71, 74-75, 78-79,
+    81, 85, 91, 93-97, 109, 117-120, 133, 141, 143-144, 166-169, 191-193, 215-217, 239-241, 251,
+    263-265, 274-275, 280, 287-291, 294, 297, 299, 301-304, 311
 
 The script's map (``--map``) shows where they lie, north at the top, with # for a drawn window and . for
 one never drawn. Column c spans x = 9.832c to 9.832(c+1) um and row r spans y = 9.242r to
 9.242(r+1) um from the die's lower-left corner::
 
                     012345678901234567890123
-    row 12  110.91 um ....##.#....#....######.
-    row 11  101.67 um ..########..##.#.######.
+    row 12  110.91 um ....##.##.#.#....######.
+    row 11  101.67 um ..########..####.######.
     row 10   92.42 um ..#########.###########.
     row  9   83.18 um ..#####################.
-    row  8   73.94 um ..####################..
-    row  7   64.70 um ..#######.#############.
+    row  8   73.94 um ..#####################.
+    row  7   64.70 um ..#####################.
     row  6   55.45 um .#####################..
-    row  5   46.21 um .#######.####.#######...
-    row  4   36.97 um ..##.########.#####.#...
+    row  5   46.21 um .############.#######.#.
+    row  4   36.97 um ..###########.#######...
     row  3   27.73 um ##..##..#.###.#####.#...
-    row  2   18.48 um #...#...#.###.#####...#.
-    row  1    9.24 um .....#..#.###.######....
-    row  0    0.00 um ..##.#.######..#.#.....#
+    row  2   18.48 um ##..#.#.#.###.#####...#.
+    row  1    9.24 um .....#.##.###.######....
+    row  0    0.00 um ..##.########.##.###..##
 
 Most windows left lie in four places: the west edge (columns 0 and 1, x below 19.7 um, beside the TX-in
 pins), the south-west rows 0 to 3 over the six capture macros (x 13.8 to 96.3 um, y up to 44.2 um), the
 east edge (columns 21 to 23, x above 206.5 um, east of the east covariance column, which ends at
 x = 199.1 um, and beside the TX-out pins) and the north row 12 (y above 110.9 um). Each holds fewer cells
-than the windows of the core's middle, which the draw favours. The last four draws added 17 windows.
+than the windows of the core's middle, which the draw favours. The last eight draws added 17
+windows, one or two each.
 
 Not done
 --------
 
 The requirement that every window of each revision's final layout be drawn before the release is
-not met. 76 windows of the base, 69 of the ECO revision, 87 of the metal revision and 100 of the
+not met. 76 windows of the base, 69 of the ECO revision, 87 of the metal revision and 83 of the
 derivative's 312 were not checked by the deck, among them the ECO's changed window 58 and 13 of the
 metal revision's 48 changed windows. The draw favours windows with many cells: the new windows per draw fell
 from 34 to 0 to 3 after the tenth draw, and the windows left are the south-west rows over the capture

@@ -62,8 +62,8 @@ Open points and limits of what was checked:
   mutant-proof`), but the sign-off's draw still counts both as survivors (doc/design_review.rst). The
   sign-off draw on the metal revision's RTL has no mutant on its new lines; of 16 such mutants run by
   hand, one survives, which ignores bit 0 of UPD_INTERVAL, a bit that is always 0 at M = 2 (runs/008).
-- The derivative's DRC draws (the default draw and seeds 2 to 14, all passed) cover 212 of its 312
-  windows. The 100 windows never drawn lie along the west and east edges, over the capture macros in
+- The derivative's DRC draws (the default draw and seeds 2 to 22, all passed) cover 229 of its 312
+  windows. The 83 windows never drawn lie along the west and east edges, over the capture macros in
   the south-west and along the north edge (runs/drc_windows.rst has their map), and were not checked.
 - The derivative's sign-off mutant draw leaves three control survivors (85%, 17 of 20), and sign-off
   counts them although each is proved unobservable in scope on its sources: est_seq.v:273 (`make
@@ -115,7 +115,7 @@ the runs), the run of release 1.2. They equal those of run 009 for the three rev
 | Cells | about 50,000 | 45,802 synthesized, 52,511 placed | 46,202 synthesized, 52,607 placed | 45,842 synthesized, 52,607 placed | 55,034 synthesized, 62,450 placed | sign-off |
 | Cells moved after freeze | at most 2% (1,050) | - | 0 | 0 (limit 0) | - | sign-off, frozen |
 | Cells added after freeze | the changes | - | 96 | 0 (limit 0), 28 spare gates used | - | sign-off, frozen |
-| DRC and router violations | none | 0 in 200 drawn windows of 276, router 0 | 0 in 207 of 276, router 0 | 0 in 189 of 276 (35 of 48 changed), router 0 | 0 in 212 drawn windows of 312, router 0 | sign-off, runs/drc_windows.rst |
+| DRC and router violations | none | 0 in 200 drawn windows of 276, router 0 | 0 in 207 of 276, router 0 | 0 in 189 of 276 (35 of 48 changed), router 0 | 0 in 229 drawn windows of 312, router 0 | sign-off, runs/drc_windows.rst |
 
 ## Building and testing
 
