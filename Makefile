@@ -51,8 +51,8 @@ equiv-place: $(EQUIV_DIR)/place/verdict.txt
 # redone after an edit and not after a mere touch.
 define checksum
 	@mkdir -p $(@D)
-	@{ $(TOOL_VERSIONS); sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+	@new=$@.$$$$.new; { $(TOOL_VERSIONS); sha256sum $(1); } > $$new && \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$@: inputs changed"; fi
 endef
 
 $(SYNTH_DIR)/inputs.sha256: $(RTL_FILES) $(SDC_FUNC) tools/synth.tcl FORCE

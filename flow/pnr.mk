@@ -10,8 +10,8 @@ PNR_COMMON := flow/settings.tcl
 # stamp changes, not after a mere touch: each stamp also holds the stamp of the stage before it.
 define pnr_checksum
 	@mkdir -p $(@D)
-	@{ $(PNR_VERSION); sha256sum $(1); } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+	@new=$@.$$$$.new; { $(PNR_VERSION); sha256sum $(1); } > $$new && \
+	    if cmp -s $$new $@; then rm $$new; else mv $$new $@; echo "$@: inputs changed"; fi
 endef
 
 # $(1) script, $(2) log name, $(3) extra environment
