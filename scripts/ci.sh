@@ -92,6 +92,18 @@ unit_and_proofs() {
 }
 background unit-and-proofs unit_and_proofs
 
+# ECO and metal revisions: synthesized netlists of the patched copies and their early sign-off, beside
+# the base's flow, which holds the foreground for most of the run
+revision_early() {
+  local revision=$1
+  echo "--- $revision-synthesis"
+  make "build/$revision/synth/txdpd.v" || return 1
+  echo "--- $revision-signoff-early"
+  verdict "build/ci/${revision}_early.log" signoff run "signoff/txdpd_$revision.toml" --early "build/$revision/synth/txdpd.v"
+}
+background eco-early revision_early eco
+background metal-early revision_early metal
+
 step mutant-taps make mutant-taps
 step mutant-taps-proof make mutant-taps-proof
 step synthesis make synth
@@ -100,12 +112,8 @@ step floorplan-bad-case make check-floorplan-bad
 step equivalence make equiv-place PLACED_NETLIST=build/pnr/2_2_scan.v
 step signoff-early verdict build/ci/early.log signoff run signoff/txdpd.toml --early build/pnr/2_2_scan.def
 
-# ECO and metal revisions: synthesized netlists of the patched copies and their early sign-off
-step eco-synthesis make build/eco/synth/txdpd.v
-step eco-signoff-early verdict build/ci/eco_early.log signoff run signoff/txdpd_eco.toml --early build/eco/synth/txdpd.v
-step metal-synthesis make build/metal/synth/txdpd.v
-step metal-signoff-early verdict build/ci/metal_early.log signoff run signoff/txdpd_metal.toml --early build/metal/synth/txdpd.v
-
+step eco-early collect eco-early
+step metal-early collect metal-early
 step signoff-function collect function
 step eco-signoff-function collect eco-function
 step metal-signoff-function collect metal-function
