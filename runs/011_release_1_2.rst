@@ -248,12 +248,22 @@ collected, so it adds no time of its own but slows the foreground steps, since t
 cores are shared. Nothing was moved out of CI for this run; the full estimator unit benches (2 and 4
 minutes) were kept out of it from the start and run in ``make signoff``.
 
+After the release, commit a69cb07 passed 22 of 22 in 23 min 17 s alone. The ECO and metal revisions'
+synthesis and early sign-off then moved from the foreground into two chains beside the base's flow
+(commit 1e660f7), since they depend only on the patched sources. That made two makes recompute the
+same source checksum at once, and a make could then remove the other's temporary file before its
+compare, so each make now writes its own temporary file (commit 8a2b41e). On a clean clone of
+1e660f7 with nothing else running, CI passed 20 of 20 in 17 min 15 s. The foreground now holds
+synthesis (160 s), the flow through global placement (343 s), the floorplan's bad case (164 s), the
+placed netlist's proof (36 s) and the base's early sign-off (186 s); both revisions' chains had ended
+by then, and the derivative's flow, the last chain to end, was waited for 119 s.
+
 Not done, and what failed
 -------------------------
 
 Nothing failed in this run or in the release bars, so signoff/pending has no row. The
 derivative's DRC draws covered 212 of its 312 windows at the release, and 229 after eight more draws
 (seeds 15 to 22) that followed it. The revisions' draws are as in runs/drc_windows.rst, so not every
-window has been drawn. CI alone takes 22 min 18 s, over the aim of
-20 minutes. The first attempt with ``make -j2`` found that the floorplan stage's checksum does not name
+window has been drawn. CI alone took 22 min 18 s at the release, over the aim of
+20 minutes, and 17 min 15 s after the change that followed it. The first attempt with ``make -j2`` found that the floorplan stage's checksum does not name
 the netlist as a prerequisite. That rule was left as it was for the release and fixed after it.

@@ -128,15 +128,15 @@ description, the testbench, its mutants and coverage, the four-state run and the
 tap-line survivor with their bad cases, synthesis, the layout flow through global placement with its
 own checks, the floorplan check and its bad case, the equivalence proof of the placed netlist
 against the RTL, and the early sign-off of the placed design. The same function checks run for the
-ECO and the metal revision, with their synthesis and early sign-off. The derivative gets its function
+ECO and the metal revision, and their synthesis and early sign-off. The derivative gets its function
 checks, synthesis, flow through global placement with the floorplan check, the bad case of its
 outline, the proof of its placed netlist and its early sign-off, and the check that its committed
 cases equal a fresh run of its generator. The unit benches of the forward path at both depths, the
 derivative's unit bad cases and the proofs of its three mutant survivors run in one more chain. The
-four levels' function checks and these chains run side by side with the base's flow. It ends with a
-line `N passed, M failed`. On commit b0a3afd, with nothing else running, it passed 22 of 22 in 22 min
-18 s, about two minutes over the aim of 20, held by the base's flow and the three early sign-offs that
-run one after another (runs/011).
+four levels' function checks, the two revisions' synthesis and early sign-off and these chains run
+side by side with the base's flow. It ends with a line `N passed, M failed`. On commit 1e660f7, with
+nothing else running, it passed 20 of 20 in 17 min 15 s, held by the base's flow and then the
+derivative's (runs/011).
 
 `make signoff` rebuilds the four levels from a clean checkout to GDS (the base by flow/, the ECO
 revision by eco/ on the routed base, the metal revision by eco/ on the routed ECO revision, and the
