@@ -264,6 +264,7 @@ Not done, and what failed
 Nothing failed in this run or in the release bars, so signoff/pending has no row. The
 derivative's DRC draws covered 212 of its 312 windows at the release, and 229 after eight more draws
 (seeds 15 to 22) that followed it. The revisions' draws are as in runs/drc_windows.rst, so not every
-window has been drawn. CI alone took 22 min 18 s at the release, over the aim of
-20 minutes, and 17 min 15 s after the change that followed it. The first attempt with ``make -j2`` found that the floorplan stage's checksum does not name
-the netlist as a prerequisite. That rule was left as it was for the release and fixed after it.
+window has been drawn. CI alone took 22 min 18 s at the release, over the aim of 20 minutes, and
+17 min 15 s after the change that followed it. The first attempt with ``make -j2`` found that the
+floorplan stage's checksum does not name the netlist as a prerequisite. That rule was left as it was
+for the release and fixed after it.
