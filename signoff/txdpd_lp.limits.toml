@@ -1,0 +1,102 @@
+# txdpd_lp: limits of the specification for the low-power implementation of the metal revision's RTL
+kind = "block"
+kit = "asap7"
+
+# planned 50,000 cells; ceiling at twice that, since synthesis settings alone move the count by half
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# power and IR analysis at the slow corner on the whole sustained workload run, with the specification's macro powers
+[power]
+corner = "SS"
+mode = "func"
+workload = "test=workload"
+macro_mw.fakeram7_256x32 = 1.4
+macro_mw.fakeram7_64x28 = 0.5
+
+# core clock in functional mode, scan shift at 100 MHz
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.943
+uncertainty_ns = [0.008, 0.028]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.028]
+
+# functional port budgets, from the mean clock arrival at the port registers
+[[timing.port]]
+name = "tx_in_*"
+modes = ["func"]
+input_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "lb_in_*"
+modes = ["func"]
+input_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "tx_out_*"
+modes = ["func"]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = "status_*"
+modes = ["func"]
+output_ns = [0.0, 0.420]
+
+# other ports take the tightest budgets (tx_in_tready among them)
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.330]
+output_ns = [0.0, 0.420]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+against = "mean"
+
+# scan shift: tester budgets at 30% of the 10 ns period
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+against = "mean"
+
+# one complex sample per cycle in the sustained run
+[[goal]]
+figure = "bench_forward_samples_per_cycle"
+min = 1.0
+
+# input register to output register, longest over all runs
+[[goal]]
+figure = "bench_max_forward_latency_cycles"
+max = 16
+
+# one update per 256 cycles at M = 3 (13 unknowns), growing with the square of the unknowns
+[[goal]]
+figure = "update_interval_at_13_unknowns"
+value = "bench_update_interval_cycles * 169 / bench_unknowns ** 2"
+max = 256
+
+# each update's recursion completes within its interval
+[[goal]]
+figure = "update_margin_cycles"
+value = "bench_update_interval_cycles - bench_max_update_cycles"
+min = 0
+
+# total power on the sustained workload at SS: 10% below the 97.2 mW of the released revisions (12% of the 80.8 mW outside the macros)
+[[goal]]
+figure = "power_mw"
+max = 87.4
