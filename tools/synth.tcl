@@ -21,6 +21,15 @@ read_liberty [list $lib_dir/fakeram7_64x28.lib $lib_dir/fakeram7_256x32.lib]
 # The platform bars the weak xp cells, scan flops and clock gates that the RTL does not place.
 # DFFHQx4 has no scan twin, and the design has no falling edge, set/reset flop or latch.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFL* DFFASRHQN* DHLx* DLLx*}
+
+# Inferred clock gates (SYNTH_CLOCK_GATE names the cell)
+# Only the named gate is freed, since the simulation models have that one alone. A gate must serve at
+# least eight flops, and SYNTH_GATE_MAX_BITS caps it at one register-file entry.
+set clock_gate [expr {[info exists ::env(SYNTH_CLOCK_GATE)] ? $::env(SYNTH_CLOCK_GATE) : ""}]
+if {$clock_gate ne ""} {
+    set_dont_use -unless_named $clock_gate
+    set_clock_gating -cells $clock_gate -min_bits 8 -max_bits $::env(SYNTH_GATE_MAX_BITS)
+}
 set_tie_cells -high {TIEHIx1_ASAP7_75t_L H} -low {TIELOx1_ASAP7_75t_L L}
 
 # Layout estimate
@@ -43,6 +52,9 @@ set_design_rules -same_polarity
 read_sdc -read_dir /opt/signoff $sdc_file
 
 synthesize -effort high -stages $out_dir/stages
+if {$clock_gate ne ""} {
+    write_hints $out_dir/hints
+}
 
 # Results
 write_netlist -flat -paths $out_dir/$top.v

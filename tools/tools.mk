@@ -40,6 +40,7 @@ define equiv_job
 	  echo "clock: ['clk']"; \
 	  echo "hints: ['in/stages']"; \
 	  $(if $(2),echo "constants: $(2)";) \
+	  if [ -f $(1)/in/stages/hints.lec ]; then sed -n 's/^# the job needs //p' $(1)/in/stages/hints.lec; fi; \
 	  echo "threads: $(THREADS)"; \
 	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
 	  echo "report_json: 'report.json'"; \
@@ -57,7 +58,7 @@ define equiv_run
 	    -o $(1)/in/ref.v --findings $(1)/in/ref.findings $(or $(5),$(RTL_FILES)) > $(1)/ref.log 2>&1 \
 	    || { cat $(1)/ref.log; exit 1; }
 	$(if $(3),tclsh tools/drop_ports.tcl $(or $(7),txdpd) $(2) $(1)/in/net.v $(3),cp $(2) $(1)/in/net.v)
-	cp -r $(or $(6),$(SYNTH_DIR))/stages $(1)/in/stages
+	hints=$(or $(6),$(SYNTH_DIR))/hints; [ -d $$hints ] || hints=$(or $(6),$(SYNTH_DIR))/stages; cp -r $$hints $(1)/in/stages
 	$(call equiv_job,$(1),$(4),$(7))
 	(cd -P $(1) && exec $(EQUIV) --config job.yaml > eqcheck.out 2>&1); status=$$?; \
 	    if [ $$status -ne 0 ]; then tail -n 20 $(1)/eqcheck.out; echo "equivalence not proved (exit $$status)"; exit 1; fi
@@ -135,3 +136,29 @@ $(M3_DIR)/synth/cells_by_unit.txt: $(M3_DIR)/synth/txdpd_m3.v tools/cells_by_uni
 M3_PLACED_NETLIST ?= $(M3_DIR)/pnr/2_place.v
 $(M3_DIR)/equiv/place/verdict.txt: $(M3_PLACED_NETLIST) $(M3_DIR)/synth/txdpd_m3.v FORCE
 	$(call equiv_run,$(M3_DIR)/equiv/place,$<,scan_out,{scan_en: 0},$(M3_DIR)/src/rtl/*.v,$(M3_DIR)/synth,txdpd_m3)
+
+# Low-power implementation
+# The metal revision's RTL, synthesized with clock gates inferred on ICGx2_ASAP7_75t_L; the hints of the
+# same run carry the gates for the proofs.
+LP_SYNTH_ENV := SYNTH_CLOCK_GATE=ICGx2_ASAP7_75t_L SYNTH_GATE_MAX_BITS=64
+
+$(LP_DIR)/synth/inputs.sha256: $(METAL_DIR)/src/patched FORCE
+	$(call checksum,$(METAL_DIR)/src/rtl/*.v $(SDC_FUNC) tools/synth.tcl tools/tools.mk)
+
+$(LP_DIR)/synth/txdpd.v: $(LP_DIR)/synth/inputs.sha256
+	mkdir -p $(@D)
+	rm -rf $(@D)/stages $(@D)/hints
+	$(LP_SYNTH_ENV) $(SYNTH) tools/synth.tcl $(@D) $(SDC_FUNC) $(THREADS) $(METAL_DIR)/src/rtl/*.v > $(@D)/synth.log 2>&1 \
+	    || { tail -n 30 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-6]|PROOF-001|SEQ-011' $(@D)/synth.log > $(@D)/summary.txt
+
+$(LP_DIR)/synth/cells_by_unit.txt: $(LP_DIR)/synth/txdpd.v tools/cells_by_unit.tcl
+	tclsh tools/cells_by_unit.tcl $< $(LIBS_SS) $(LIBS_MACRO) > $@.new
+	mv $@.new $@
+
+$(LP_DIR)/equiv/synth/verdict.txt: $(LP_DIR)/synth/txdpd.v
+	$(call equiv_run,$(LP_DIR)/equiv/synth,$<,,,$(METAL_DIR)/src/rtl/*.v,$(LP_DIR)/synth)
+
+LP_PLACED_NETLIST ?= $(LP_DIR)/pnr/2_place.v
+$(LP_DIR)/equiv/place/verdict.txt: $(LP_PLACED_NETLIST) $(LP_DIR)/synth/txdpd.v FORCE
+	$(call equiv_run,$(LP_DIR)/equiv/place,$<,scan_out,{scan_en: 0},$(METAL_DIR)/src/rtl/*.v,$(LP_DIR)/synth)
