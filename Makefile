@@ -7,10 +7,15 @@ THREADS := 4
 DESIGN_TOP ?= txdpd
 export DESIGN_TOP
 
+# Level that the layout belongs to, where the top name does not tell it (txdpd_lp)
+LAYOUT_LEVEL ?= $(DESIGN_TOP)
+export LAYOUT_LEVEL
+
 SYNTH_DIR := $(BUILD)/synth
 ECO_DIR := $(BUILD)/eco
 METAL_DIR := $(BUILD)/metal
 M3_DIR := $(BUILD)/m3
+LP_DIR := $(BUILD)/lp
 EQUIV_DIR := $(BUILD)/equiv
 EQUIV_WALL_S := 3600
 
@@ -141,17 +146,19 @@ $(eval $(call handoff_views,$(PNR_DIR)))
 # that, and the derivative's own layout; the sign-off command on each level, the own checks on each
 # layout and their bad cases. The figures are recorded in runs/signoff.csv. LEVELS names the levels to
 # build and sign off, for example LEVELS=txdpd_m3.
-LEVELS ?= txdpd txdpd_eco txdpd_metal txdpd_m3
+LEVELS ?= txdpd txdpd_eco txdpd_metal txdpd_m3 txdpd_lp
 LEVEL_BUILD.txdpd := synth place cts route final gds handoff
 LEVEL_BUILD.txdpd_eco := $(LEVEL_BUILD.txdpd) eco-source $(ECO_DIR)/synth/txdpd.v eco-layout eco-handoff eco-equiv
 LEVEL_BUILD.txdpd_metal := $(LEVEL_BUILD.txdpd_eco) metal-source $(METAL_DIR)/synth/txdpd.v metal-layout metal-handoff \
     metal-equiv
 LEVEL_BUILD.txdpd_m3 := m3-source m3-layout m3-handoff
+LEVEL_BUILD.txdpd_lp := metal-source lp-layout lp-handoff lp-equiv
 LEVEL_OWN.txdpd := signoff-own scan-enable-report unit-fwd unit-est
 LEVEL_OWN.txdpd_eco := eco-signoff-own eco-paths
 LEVEL_OWN.txdpd_metal := metal-signoff-own metal-paths
 LEVEL_OWN.txdpd_m3 := m3-signoff-own m3-outline-bad m3-tree-paths m3-cases-check m3-unit-fwd m3-unit-est \
     m3-unit-bad m3-mutant-proof m3-mutant-taps-proof m3-column-proof m3-mutant-column-proof
+LEVEL_OWN.txdpd_lp := lp-signoff-own lp-outline-bad lp-power-split lp-handoff-check lp-handoff-bad
 
 .PHONY: signoff signoff-own
 signoff: $(foreach level,$(LEVELS),$(LEVEL_BUILD.$(level)))
@@ -252,6 +259,11 @@ $(M3_DIR)/src/patched: $(M3_DIR)/src.sha256 $(METAL_DIR)/src/patched
 CLEAN_DIRS += $(M3_DIR)
 
 include m3/m3.mk
+
+# Low-power implementation
+# A layout of its own of the metal revision's RTL, with clock gates inferred by synthesis and a power
+# recovery stage after routing.
+include lp/lp.mk
 
 # Sampled DRC windows and congestion picture
 # Each sign-off DRC run checks a draw of windows: the full run the default draw, and

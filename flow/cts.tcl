@@ -56,7 +56,7 @@ create_ndr -name clock_trunk -spacing *2
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set tree_skew 40
 set tree_slew 60
-clock_tree_synthesis -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_buffer BUFx8_ASAP7_75t_L \
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffers -sink_clustering_buffer $clock_leaf_buffers \
   -max_skew $tree_skew -max_slew $tree_slew -apply_ndr none
 
 # Trunk nets are those whose loads are all tree cells or gates.

@@ -164,11 +164,20 @@ $(PNR_DIR)/5_route.sha256: $(PNR_DIR)/4_groute.sha256 FORCE
 $(PNR_DIR)/5_route.odb: $(PNR_DIR)/5_route.sha256 | $(PNR_DIR)/4_groute.odb
 	$(call pnr_stage,flow/route.tcl,5_route,ROUTE_STEP=detailed)
 
-$(PNR_DIR)/6_final.sha256: $(PNR_DIR)/5_route.sha256 FORCE
-	$(call pnr_checksum,flow/final.tcl $(PNR_LATE) $(PNR_DIR)/5_route.sha256)
+# Power recovery on the routed database, for the low-power layout only (POWER_RECOVERY=1)
+$(PNR_DIR)/5_3_recover.sha256: $(PNR_DIR)/5_route.sha256 FORCE
+	$(call pnr_checksum,flow/recover.tcl $(PNR_LATE) $(PNR_DIR)/5_route.sha256)
 
-$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v &: $(PNR_DIR)/6_final.sha256 | $(PNR_DIR)/5_route.odb
-	$(call pnr_stage,flow/final.tcl,6_final)
+$(PNR_DIR)/5_3_recover.odb: $(PNR_DIR)/5_3_recover.sha256 | $(PNR_DIR)/5_route.odb
+	$(call pnr_stage,flow/recover.tcl,5_3_recover)
+
+ROUTED_STAGE := $(if $(filter 1,$(POWER_RECOVERY)),5_3_recover,5_route)
+
+$(PNR_DIR)/6_final.sha256: $(PNR_DIR)/$(ROUTED_STAGE).sha256 FORCE
+	$(call pnr_checksum,flow/final.tcl $(PNR_LATE) $(PNR_DIR)/$(ROUTED_STAGE).sha256)
+
+$(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.v &: $(PNR_DIR)/6_final.sha256 | $(PNR_DIR)/$(ROUTED_STAGE).odb
+	$(call pnr_stage,flow/final.tcl,6_final,ROUTED_ODB=$(PNR_DIR)/$(ROUTED_STAGE).odb)
 
 $(PNR_DIR)/final.png: $(PNR_DIR)/6_final.def flow/final_image.tcl
 	PNR_BUILD=$(PNR_DIR) QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/final_image.tcl > $(PNR_DIR)/final_image.log 2>&1 \

@@ -58,6 +58,32 @@ if {$step eq "replace"} {
     incr swapped
   }
   puts "scan flops: $swapped, left out: [$excluded getName]"
+
+  # Inferred clock gates
+  # Synthesis ties the test input of the gates that it adds low, which would stop their flops in
+  # shift mode; each goes to scan_en like the test inputs of the RTL's own gates.
+  set gates_tied 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+    set test_input [$inst findITerm SE]
+    set net [$test_input getNet]
+    if {$net eq $scan_enable} { continue }
+    set tie ""
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match TIELO* [[[$iterm getInst] getMaster] getName]]} { set tie [$iterm getInst] }
+      }
+    }
+    if {$tie eq ""} { error "test input of [$inst getName] is neither scan_en nor tied low" }
+    $test_input disconnect
+    $test_input connect $scan_enable
+    if {[llength [$net getITerms]] == 1} {
+      odb::dbInst_destroy $tie
+      odb::dbNet_destroy $net
+    }
+    incr gates_tied
+  }
+  puts "clock gates moved to scan_en: $gates_tied"
   global_connect
   write_db $build_dir/1_floorplan.odb
   exit

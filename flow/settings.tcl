@@ -1,6 +1,8 @@
 # txdpd layout settings, read by every stage
 
 set design [expr {[info exists ::env(DESIGN_TOP)] ? $::env(DESIGN_TOP) : "txdpd"}]
+# The low-power layout (txdpd_lp) keeps the RTL's top name, so its level is named apart.
+set layout_level [expr {[info exists ::env(LAYOUT_LEVEL)] ? $::env(LAYOUT_LEVEL) : $design}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set build_dir [expr {[info exists ::env(PNR_BUILD)] ? $::env(PNR_BUILD) : "build/pnr"}]
 set netlist_file [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/$design.v"}]
@@ -55,11 +57,24 @@ set scan_chain_count 16
 set scan_chain_spread 0.05
 set scan_flop_map {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 
+# Clock tree
+# The low-power layout has a gated branch behind each of its 102 inferred gates. There the tree builder
+# sizes the root of every branch and the driver of every cluster by its load, since a BUFx16f at each
+# branch root and a BUFx8 at each small cluster cost clock power for nothing.
+if {$layout_level eq "txdpd_lp"} {
+  set clock_root_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  set clock_leaf_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+} else {
+  set clock_root_buffers BUFx16f_ASAP7_75t_L
+  set clock_leaf_buffers BUFx8_ASAP7_75t_L
+}
+
 # Placement
 set place_density 0.60
 set port_buffer BUFx2_ASAP7_75t_R
-# Room for late changes is kept in the base only, which the ECOs start from.
-set eco_free_share [expr {$design eq "txdpd" ? 0.10 : 0.0}]
+# Room for late changes is kept in the base only, which the ECOs start from. The low-power layout
+# shares the base's top name but takes no late changes.
+set eco_free_share [expr {$layout_level eq "txdpd" ? 0.10 : 0.0}]
 
 # Stage start
 proc load_stage {odb} {

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Landing checks: specification lock, RTL bench, flow through global placement, equivalence, early sign-off,
-# the same function and early checks for the ECO and metal revisions, and the derivative's own flow
+# the same function and early checks for the ECO and metal revisions, and the derivative's and the
+# low-power level's own flows
 set -u
 cd "$(dirname "$0")/.."
 
@@ -81,6 +82,23 @@ m3_flow() {
 }
 background m3-flow m3_flow
 
+# The low-power level's synthesis with inferred clock gates, the proof of that netlist, its flow through
+# global placement with the floorplan check, the outline's bad case, the proof of its placed netlist and
+# its early sign-off, beside the base's flow. Its RTL and bench are the metal revision's, whose function
+# checks run above.
+lp_flow() {
+  local part
+  for part in lp-synth lp-equiv-synth lp-ci-place lp-outline-bad; do
+    echo "--- $part"
+    make "$part" || return 1
+  done
+  echo "--- lp-equivalence"
+  make lp-equiv-place LP_PLACED_NETLIST=build/lp/pnr/2_2_scan.v || return 1
+  echo "--- lp-signoff-early"
+  verdict build/ci/lp_early.log signoff run signoff/txdpd_lp.toml --early build/lp/pnr/2_2_scan.def
+}
+background lp-flow lp_flow
+
 # Unit benches of both depths, their bad cases and the proofs of the derivative's mutant survivors
 unit_and_proofs() {
   local part
@@ -119,6 +137,7 @@ step eco-signoff-function collect eco-function
 step metal-signoff-function collect metal-function
 step m3-flow collect m3-flow
 step m3-signoff-function collect m3-function
+step lp-flow collect lp-flow
 step unit-and-proofs collect unit-and-proofs
 
 for name in "${failures[@]}"; do

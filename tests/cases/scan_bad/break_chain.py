@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copies a netlist with one scan chain broken (bypass or enable, as the README says)."""
+"""Copies a netlist with one scan chain broken (bypass, enable or an inferred gate tied off, as the README says)."""
 import re
 import sys
 
@@ -47,6 +47,15 @@ def set_pin(lines, span, pin, net):
     raise SystemExit(f"pin {pin} not found")
 
 
+def gate_to_tie(lines, chains):
+    """The first clock gate that synthesis inferred, by name; the gates of the RTL's wrapper are left."""
+    for line in lines:
+        match = re.match(r"^\s*ICG\w+\s+\\(\S*clockgate\S*)\s", line)
+        if match:
+            return match.group(1)
+    raise SystemExit("no inferred clock gate in the netlist")
+
+
 def main():
     netlist, chains, out, mode = sys.argv[1:5]
     with open(netlist) as handle:
@@ -62,8 +71,12 @@ def main():
         target = instance_span(lines, flops[300])
         set_pin(lines, target, "SE", "1'b0")
         print(f"chain 9: scan enable of {flops[300]} tied low")
+    elif mode == "gate":
+        gate = gate_to_tie(lines, chains)
+        set_pin(lines, instance_span(lines, gate), "SE", "1'b0")
+        print(f"test input of clock gate {gate} tied low")
     else:
-        raise SystemExit(f"mode is bypass or enable, not {mode}")
+        raise SystemExit(f"mode is bypass, enable or gate, not {mode}")
     with open(out, "w") as handle:
         handle.writelines(lines)
 

@@ -1,0 +1,48 @@
+# txdpd_lp: low-power implementation of the metal revision's RTL, a layout of its own
+include = "signoff/txdpd_lp.limits.toml"
+design = "designs/txdpd_lp.json"
+
+[files]
+synth = "build/lp/synth/txdpd.v"
+def = "build/lp/pnr/6_final.def"
+gds = "build/lp/pnr/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/txdpd_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/txdpd_shift.sdc"]
+
+[[macro]]
+name = "fakeram7_64x28"
+model = ["rtl/macros/fakeram7_64x28.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["rtl/macros/fakeram7_256x32.v"]
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["func"]
+reason = "rst_n is asynchronous to clk; u_reset_sync releases it after two stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "rst_n is asynchronous to clk in shift mode too; the synchronizer is not bypassed"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after the floorplan; the RTL ties scan_out low"
+
+[[allow]]
+what = "unread_input"
+names = ["tx_in_tlast"]
+reason = "TX in carries no frames, so tlast is accepted with every beat and has no use in the block"
+
