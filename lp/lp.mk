@@ -69,6 +69,7 @@ lp-scan-sim-bad: lp-layout
 LP_XCHECK_BENCH := XCHECK_BENCH=$(abspath $(METAL_DIR))/src/tests/xcheck/xcheck_tb.sv
 
 lp-xcheck: lp-layout
+	$(LP_XCHECK_BENCH) bash tools/xcheck.sh rtl $(METAL_DIR)/src/rtl $(LP_DIR)/xcheck
 	$(LP_XCHECK_BENCH) bash tools/xcheck.sh netlist $(LP_PNR)/6_final.v $(LP_DIR)/xcheck
 
 # Thresholds by cell class and the clock gates' enables, each with its bad case
