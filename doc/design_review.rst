@@ -264,6 +264,75 @@ names what covers each finding in run 010, the derivative's first full pass.
      - The derivative's top module and every view are named txdpd_m3.
      - hand-off views named txdpd_m3 (make m3-handoff)
 
+Low-power implementation
+------------------------
+
+The plan's section on the low-power implementation txdpd_lp was reviewed in the same way before the
+level was built. Each finding was fixed in the plan. The last column names what covers it in run 013,
+the level's first full pass. P6 was not found by the review but by the measurement that the plan asks
+for before any change (run 012).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - serious
+     - Inferred gates on the register files, the lanes and the configuration registers give dozens
+       of small gated branches, some behind the RTL's own gates. The tree builder balances gated
+       against free branches only coarsely, and one gate level costs 32 to 50 ps at SS, so skew can
+       pass 80 ps and the FF hold margin of +1.7 ps can go negative.
+     - Gates only where planned behind the RTL's gates, every gated net given to the tree builder,
+       50 ps budgeted per gate level, and the scheme accepted only after a tree trial on the first
+       gated netlist meets skew and hold.
+     - tree trial on the first gated netlist (65.5 ps of skew by the timer's report, hold +10.0 ps);
+       scripts/clock_report.tcl on the final layout (279.8 ps insertion, 43.8 ps skew at SS); hold
+       +10.8 ps at FF in sign-off
+   * - P2
+     - serious
+     - RVT flops and clock buffers would cost 26 ps of clock-to-output and 10 ps of setup on every
+       path and make the tree 27% slower, past the 350 ps insertion cap, for about 0.1 mW.
+     - Flops, gates and clock buffers stay LVT. Only logic cells move to a higher threshold, after
+       routing, where their paths keep 10 ps of setup at SS and hold at FF.
+     - scripts/vt_by_class.tcl (make vt-by-class, with its bad case): 6,857 flops, 106 gates and 551
+       clock buffers on LVT; setup +11.7 ps at SS and 279.8 ps of insertion after the recovery stage
+   * - P3
+     - medium
+     - Left to choose, synthesis may pick any gate cell, and the netlist simulations have a model of
+       ICGx2_ASAP7_75t_L only, so the four-state check and the scan shift simulation would fail to
+       build or go unknown.
+     - The gate cell is ICGx2_ASAP7_75t_L alone.
+     - four-state check and scan shift simulation on the gated netlist; the simulations' cell models
+       are built from the netlist and fail on a cell without one
+   * - P4
+     - medium
+     - The hand-off views of txdpd_lp would hold a cell named txdpd, so a library that holds both
+       blocks silently takes the last one read.
+     - The hand-off step renames the top cell to txdpd_lp in every view after sign-off, and a check
+       compares each renamed view with the signed-off one.
+     - make lp-handoff-check, and make lp-handoff-bad, in which a LEF left unrenamed fails
+   * - P5
+     - medium
+     - The power window and workload come from the configuration, so a shorter window gives a lower
+       figure from the same netlist. The 9.8 mW cut is 12.1% of 80.8 mW, not 10%.
+     - The level's limits fix the run, mode and corner, its configuration sets no window, and the
+       baseline is the metal revision's figure with the same settings.
+     - run 012 (metal revision, 97.19 mW, workload_ns 116,401.8) and run 013 (same workload_ns)
+   * - P6
+     - serious
+     - The plan takes 16.4 mW as the macros' fixed power and 80.8 mW as what the layout can change.
+       The sign-off adds the specification's 16.4 mW to the macros' Liberty power, 61.3 mW, which is
+       nearly all clock-pin energy in every cycle. The layout can change 19.5 mW, and the goal needs
+       half of it.
+     - None at this level, whose RTL is fixed. The goal stays open with its best figure. A clock gate
+       in the SRAM wrappers, opened by the chip enable, would save about 50 mW and needs an RTL change.
+     - runs 012 and 013; signoff/pending
+
 Mutant survivors
 ----------------
 

@@ -26,6 +26,16 @@ every name below (txdpd_m3.gds, txdpd_m3.lef, txdpd_m3_SS.lib, txdpd_m3_FF.lib, 
 txdpd_m3.spef, txdpd_m3_func.sdc, txdpd_m3_shift.sdc, txdpd_m3.odb, txdpd_m3.def). Its top cell,
 Liberty library and module are named txdpd_m3 too, so one library can hold both blocks.
 
+The low-power implementation txdpd_lp is a fifth deliverable. It replaces the metal revision with the
+same function, ports, budgets and CAP (0xD112), in a layout of its own with clock gates inferred by
+synthesis, so it is not interchangeable with the revisions in the floorplan of the chip. ``make
+lp-handoff`` writes its views into build/lp/pnr/handoff/ under the RTL's top name, and after sign-off
+``make lp-handoff-check`` renames them into build/lp/pnr/handoff_lp/ as txdpd_lp.v, txdpd_lp.def,
+txdpd_lp.lef, txdpd_lp_SS.lib, txdpd_lp_FF.lib, txdpd_lp.gds, txdpd_lp.spef, txdpd_lp_func.sdc and
+txdpd_lp_shift.sdc, and checks that each differs from its signed-off view only in the name. Its routed
+database stays build/lp/pnr/6_final.odb under the name txdpd, because the layout tool has no command
+that renames a block; the renamed DEF carries the same layout.
+
 ==================  =========================================================================
 View                Content
 ==================  =========================================================================
@@ -67,15 +77,15 @@ the same in the ECO and the metal revision, but the rerouted nets change some pa
 revisions' timing models differ by a few picoseconds in some tables. Each revision is timed at the
 chip with its own views.
 
-The derivative's outline is larger. Its pins sit on the same edges and layers as in the revisions,
+The derivative's outline is larger and the low-power level's smaller. Their pins sit on the same edges and layers as in the revisions,
 and their positions follow its own edges.
 
-=============  =====================  =====================
-Outline        txdpd                  txdpd_m3
-=============  =====================  =====================
-die            221.40 x 112.86 um     235.980 x 120.150 um
-core           217.08 x 108.54 um     231.660 x 115.830 um
-=============  =====================  =====================
+=============  =====================  =====================  =====================
+Outline        txdpd                  txdpd_m3               txdpd_lp
+=============  =====================  =====================  =====================
+die            221.40 x 112.86 um     235.980 x 120.150 um   217.620 x 110.970 um
+core           217.08 x 108.54 um     231.660 x 115.830 um   213.300 x 106.650 um
+=============  =====================  =====================  =====================
 
 Clocking
 --------
@@ -86,7 +96,8 @@ the mean arrival of the clock at the port registers. The CFR and DAC-interface n
 capture on the same clock spine with no retiming FIFO, so the chip's spine must deliver clk to this
 block's pin with the same latency, within the skew that the neighbors' budgets allow. The derivative
 has a clock tree of its own on its larger die, held to the same limits of 350 ps insertion delay and
-80 ps skew; runs 010 and 011 measured 253.0 ps and 29.8 ps at SS.
+80 ps skew; runs 010 and 011 measured 253.0 ps and 29.8 ps at SS. txdpd_lp's tree also passes
+through the 102 gates that synthesis inferred, and run 013 measured 279.8 ps and 43.8 ps at SS.
 
 =============  =========  ========  ==================================================
 Interface      Edge       Budget    Meaning
@@ -126,8 +137,9 @@ kit's scan flops have an inverting output, so each chain passes data true or inv
 inversions, which the chain list and tests/scan/ give. The ECO revision's list is
 build/eco/pnr/scan_chains.txt: its chain 7 holds the clip flag and is one flop longer (429). The metal
 revision adds no flop and keeps the ECO revision's chains. The derivative's list is
-build/m3/pnr/scan_chains.txt, with 16 chains of 523 or 524 flops. The clock gates take scan_en as their
-test enable and are open during shift. The first stage of the reset synchronizer is the only register
+build/m3/pnr/scan_chains.txt, with 16 chains of 523 or 524 flops, and the low-power level's
+build/lp/pnr/scan_chains.txt, with 16 chains of 428 or 429 flops. The clock gates take scan_en as their
+test enable and are open during shift, the 102 gates that synthesis inferred in txdpd_lp included. The first stage of the reset synchronizer is the only register
 outside the chains.
 
 The parent must drive scan_en, scan_in[15:0] and clk for test, and read scan_out[15:0]. Each of them

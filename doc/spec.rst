@@ -477,3 +477,110 @@ the base does.
 
 Names. The top module and every hand-off view are named txdpd_m3, so that a library can hold both blocks
 (integration.rst).
+
+Low-power implementation
+------------------------
+
+txdpd_lp is a new layout of the metal revision's RTL that aims at less power on the sustained workload.
+The four chains of the radio carry four blocks, so each block's power counts four times. Its RTL,
+bench, ports, pins, clock, modes, port budgets and 22 macros are the metal revision's, and CAP reads
+0xD112, so firmware and the loopback alignment see no difference. Its own netlist has clock gates
+inferred by synthesis, its own outline, and a power recovery stage after routing. It has its own
+sign-off configuration (signoff/txdpd_lp.toml), whose limits are the base's with a goal of at most
+87.4 mW on the whole run test=workload, in func mode at SS.
+
+The RTL's top module stays txdpd, since the bench instantiates it. After sign-off the hand-off step
+renames the top cell to txdpd_lp in the netlist, DEF, LEF, Liberty, GDS, SPEF and SDC, so a library
+can hold txdpd_lp beside the released txdpd (integration.rst).
+
+Power
+~~~~~
+
+The sign-off's power check counts each macro's Liberty power and adds the macro powers of the
+specification (1.4 mW for each fakeram7_256x32 and 0.5 mW for each fakeram7_64x28) on top. The
+Liberty views charge 1.345 pJ on each edge of the macro clock pin, whether or not the chip enable is
+high, so a macro whose clock runs in every cycle takes 2.85 mW. The metal revision's 97.2 mW on the
+workload therefore splits as follows (run 012):
+
+============================  =======  =====================================================
+Part                          mW       Note
+============================  =======  =====================================================
+macros, Liberty               61.27    clock pins 58.4, leakage 2.84
+macros, specification         16.40    fixed
+clock tree                    2.66     261 buffers
+flops                         8.39     6,857 flops
+logic and buffers             8.46     of which 1.96 in hold and repair buffers
+total                         97.19
+============================  =======  =====================================================
+
+A layout of the same RTL can change only the 19.5 mW outside the macros, and the goal of 87.4 mW
+needs half of that. In the workload the capture macros' chip enables are high in 0.8% of the cycles
+and the covariance macros' in 12 to 13%, while their clocks run in 100% and 90.6% of them. A clock
+gate in each SRAM wrapper, opened by the chip enable, would save about 50 mW by the same figures. It
+is an RTL change, so it is not part of this level.
+
+Clock gating
+~~~~~~~~~~~~
+
+Synthesis turns register enables into clock gates of one cell, ICGx2_ASAP7_75t_L, the cell of the
+clock_gate wrapper, whose simulation model the benches have. A gate serves at least 8 flops and at
+most 64, and each enable gets its own gates, so no gate serves two register-file entries. The netlist
+has 102 inferred gates for 3,452 of its 6,857 flops:
+
+=================  =====  ============================================================
+Unit               Gates  Registers gated
+=================  =====  ============================================================
+u_est/u_est_vec    40     every entry of g, k and w, the regressor taps, the error
+u_coef             27     shadow and active coefficients, each behind its bank's gate
+u_regs             12     configuration registers
+u_est/u_recip      7      normalizer and Newton steps
+u_capture          6      capture control behind the write gate
+u_est/u_est_seq    5      sequencer words loaded once an update
+u_est_lane0, 1     2, 2   operand registers; the accumulators load in every cycle
+u_taps             1      the tap line
+=================  =====  ============================================================
+
+Inside the estimator, the coefficient register and the capture path the inferred gates sit behind
+the RTL's own gates, so those flops see two gate levels and the others one. This nesting is planned,
+since the estimator holds most of the gated flops and its clock is already stopped between blocks.
+The tree builder balances both depths, and the tree trial on the first gated netlist gave 65.5 ps of
+skew between 211.5 and 277.0 ps of latency at SS by the timer's report, with setup and hold met.
+
+A gated register still takes the synchronous reset, because its enable includes the reset term.
+Synthesis ties the test input of each inferred gate low, so scan insertion connects it to scan_en as
+the RTL's gates are, and in shift mode every gate is open.
+
+Thresholds
+~~~~~~~~~~
+
+Flops, clock gates and clock buffers stay LVT, as in the released revisions. After routing, the
+recovery stage (flow/recover.tcl) moves each logic cell one threshold up (SLVT to LVT, LVT to RVT)
+where the paths through it keep at least 10 ps of setup slack at SS and hold does not fall below 0 at
+FF. The cells of the three threshold libraries differ only in their implant layer, so a swap needs no
+new routing. Sizing down after routing was tried too and gave no gain, since the new routes of the
+resized cells' nets cost more than the smaller cells saved (run 013).
+
+Outline
+~~~~~~~
+
+flow/floorplan.tcl derives the outline from this level's netlist in the steps of the base (Floorplan).
+The inferred gates remove the hold multiplexers, so the netlist is smaller than the base's.
+
+================================  ======================
+Step                              txdpd_lp
+================================  ======================
+standard cells, synthesis         6,181.0 um2
+growth in the scan swap           499.9 um2
+macros                            3,511.2 um2
+core needed at 45%                22,649.1 um2
+rows of 0.27 um                   395, 106.650 um
+width, sites of 0.054 um          213.300 um, 3,950
+core area                         22,748.4 um2
+starting utilization              44.80%
+die, 2.16 um margin               217.620 x 110.970 um
+die area                          24,149.3 um2
+================================  ======================
+
+The macros, pins and regions are placed by the base's scripts on this outline. The level keeps no
+ECO rooms, since its RTL already has the late changes, and it spreads the 32 spare groups as the base
+does.

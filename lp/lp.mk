@@ -108,3 +108,10 @@ lp-handoff: lp-layout
 include lp/handoff.mk
 
 include lp/checks.mk
+
+# The level's DRC draws: the full run's default draw and those of
+#   signoff run signoff/txdpd_lp.toml --only drc --seed N --out build/drc/lp_seed_N
+LP_DRC_RUNS ?= $(BUILD)/signoff/txdpd_lp $(BUILD)/drc/lp_seed_*
+.PHONY: drc-windows-lp
+drc-windows-lp:
+	$(PYTHON_EXE) scripts/drc_windows.py signoff/txdpd_lp.toml $(foreach pattern,$(LP_DRC_RUNS),'$(pattern)')
