@@ -7,8 +7,8 @@ THREADS := 4
 DESIGN_TOP ?= txdpd
 export DESIGN_TOP
 
-# Level that the layout belongs to, where the top name does not tell it (txdpd_lp)
-LAYOUT_LEVEL ?= $(DESIGN_TOP)
+# Level that the layout belongs to, where the top name does not tell it (txdpd_lp); a sub-make for
+# another level names its own, since an exported value would otherwise reach it.
 export LAYOUT_LEVEL
 
 SYNTH_DIR := $(BUILD)/synth

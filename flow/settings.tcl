@@ -2,7 +2,7 @@
 
 set design [expr {[info exists ::env(DESIGN_TOP)] ? $::env(DESIGN_TOP) : "txdpd"}]
 # The low-power layout (txdpd_lp) keeps the RTL's top name, so its level is named apart.
-set layout_level [expr {[info exists ::env(LAYOUT_LEVEL)] ? $::env(LAYOUT_LEVEL) : $design}]
+set layout_level [expr {[info exists ::env(LAYOUT_LEVEL)] && $::env(LAYOUT_LEVEL) ne "" ? $::env(LAYOUT_LEVEL) : $design}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set build_dir [expr {[info exists ::env(PNR_BUILD)] ? $::env(PNR_BUILD) : "build/pnr"}]
 set netlist_file [expr {[info exists ::env(NETLIST)] ? $::env(NETLIST) : "build/synth/$design.v"}]

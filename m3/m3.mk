@@ -4,7 +4,7 @@
 
 M3_PNR := $(M3_DIR)/pnr
 M3_NETLIST := $(M3_DIR)/synth/txdpd_m3.v
-M3_MAKE = $(MAKE) --no-print-directory DESIGN_TOP=txdpd_m3 PNR_DIR=$(M3_PNR) NETLIST=$(M3_NETLIST) \
+M3_MAKE = $(MAKE) --no-print-directory DESIGN_TOP=txdpd_m3 LAYOUT_LEVEL=txdpd_m3 PNR_DIR=$(M3_PNR) NETLIST=$(M3_NETLIST) \
     CHECK_NETLIST=$(M3_PNR)/6_final.v CHECK_CHAINS=$(M3_PNR)/scan_chains.txt
 
 .PHONY: m3-synth m3-ci-place m3-place m3-cts m3-route m3-layout m3-handoff m3-equiv-place m3-check-floorplan \
