@@ -1,5 +1,5 @@
-DRC window draws of the three revisions
-=======================================
+DRC window draws
+================
 
 On ASAP7 the sign-off's DRC check runs the flow's KLayout deck on 56 of the die's 276 windows, and
 the seed picks the draw. The draws below were made on the layouts of the release run (run 007), in
@@ -264,3 +264,31 @@ from 34 to 0 to 3 after the tenth draw, and the windows left are the south-west 
 macros, the south-east corner over and east of the east column of covariance macros, and the die's
 north and east edges, which hold few cells. The sign-off command offers no way to name the windows to draw, so more seeds
 are the only way to reach them, at one or two new windows per draw of about 14 minutes.
+
+Low-power level txdpd_lp
+------------------------
+
+The low-power level's die divides into 264 windows (22 x 12 of 9.892 x 9.248 um), and the deck draws
+53 a run. Its default draw is that of run 013's full sign-off, and seeds 2 to 7 ran on the same GDS
+in run 013's clean clone (GDS md5 f0e04302..., DEF md5 c9f91c25...), three at a time at two cores
+each, beside other runs of the project, and their union was taken with ``make drc-windows-lp``:
+
+==============  =======  ======  =============  ===========  =====
+Draw            Verdict  Judged  Stock markers  New windows  Union
+==============  =======  ======  =============  ===========  =====
+default         OPEN     0       139,535        53           53
+2               PARTIAL  0       144,182        34           87
+3               PARTIAL  0       139,630        26           113
+4               PARTIAL  0       142,414        18           131
+5               PARTIAL  0       140,620        12           143
+6               PARTIAL  0       140,190        6            149
+7               PARTIAL  0       142,128        5            154
+==============  =======  ======  =============  ===========  =====
+
+The default draw's verdict is OPEN because of the power goal, and its drc check passed. The 7 draws
+cover 154 of the 264 windows, and every one passed with no judged marker. These 110 windows were not
+drawn, mostly over the capture macros in the south-west (rows 0 to 4), along the north edge and in
+the east columns::
+
+    2-4, 6, 10-13, 16-29, 31-34, 38-44, 46-53, 55-56, 62-67, 69-74, 78, 83-92, 105-108, 131-132,
+    148, 153-154, 156, 176-177, 197-199, 209, 218-222, 229, 237-244, 247, 249-252, 255-263
