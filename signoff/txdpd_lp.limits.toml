@@ -96,7 +96,13 @@ figure = "update_margin_cycles"
 value = "bench_update_interval_cycles - bench_max_update_cycles"
 min = 0
 
-# total power on the sustained workload at SS: 10% below the 97.2 mW of the released revisions (12% of the 80.8 mW outside the macros)
+# total power on the sustained workload at SS: 10% below the 97.2 mW of the released revisions
 [[goal]]
 figure = "power_mw"
 max = 87.4
+
+# outline fixed at the first full pass: die 217.620 x 110.970 um (core 213.300 x 106.650 um, 2:1 at 45%)
+[[goal]]
+figure = "die_area_um2"
+min = 24140
+max = 24160
