@@ -138,17 +138,17 @@ $(M3_DIR)/equiv/place/verdict.txt: $(M3_PLACED_NETLIST) $(M3_DIR)/synth/txdpd_m3
 	$(call equiv_run,$(M3_DIR)/equiv/place,$<,scan_out,{scan_en: 0},$(M3_DIR)/src/rtl/*.v,$(M3_DIR)/synth,txdpd_m3)
 
 # Low-power implementation
-# The metal revision's RTL, synthesized with clock gates inferred on ICGx2_ASAP7_75t_L; the hints of the
-# same run carry the gates for the proofs.
+# The level's own RTL (the metal revision's with the SRAM wrappers' gates), synthesized with clock
+# gates inferred on ICGx2_ASAP7_75t_L; the hints of the same run carry the gates for the proofs.
 LP_SYNTH_ENV := SYNTH_CLOCK_GATE=ICGx2_ASAP7_75t_L SYNTH_GATE_MAX_BITS=64
 
-$(LP_DIR)/synth/inputs.sha256: $(METAL_DIR)/src/patched FORCE
-	$(call checksum,$(METAL_DIR)/src/rtl/*.v $(SDC_FUNC) tools/synth.tcl tools/tools.mk)
+$(LP_DIR)/synth/inputs.sha256: $(LP_DIR)/src/patched FORCE
+	$(call checksum,$(LP_DIR)/src/rtl/*.v $(SDC_FUNC) tools/synth.tcl tools/tools.mk)
 
 $(LP_DIR)/synth/txdpd.v: $(LP_DIR)/synth/inputs.sha256
 	mkdir -p $(@D)
 	rm -rf $(@D)/stages $(@D)/hints
-	$(LP_SYNTH_ENV) $(SYNTH) tools/synth.tcl $(@D) $(SDC_FUNC) $(THREADS) $(METAL_DIR)/src/rtl/*.v > $(@D)/synth.log 2>&1 \
+	$(LP_SYNTH_ENV) $(SYNTH) tools/synth.tcl $(@D) $(SDC_FUNC) $(THREADS) $(LP_DIR)/src/rtl/*.v > $(@D)/synth.log 2>&1 \
 	    || { tail -n 30 $(@D)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-6]|PROOF-001|SEQ-011' $(@D)/synth.log > $(@D)/summary.txt
 
@@ -157,8 +157,8 @@ $(LP_DIR)/synth/cells_by_unit.txt: $(LP_DIR)/synth/txdpd.v tools/cells_by_unit.t
 	mv $@.new $@
 
 $(LP_DIR)/equiv/synth/verdict.txt: $(LP_DIR)/synth/txdpd.v
-	$(call equiv_run,$(LP_DIR)/equiv/synth,$<,,,$(METAL_DIR)/src/rtl/*.v,$(LP_DIR)/synth)
+	$(call equiv_run,$(LP_DIR)/equiv/synth,$<,,,$(LP_DIR)/src/rtl/*.v,$(LP_DIR)/synth)
 
 LP_PLACED_NETLIST ?= $(LP_DIR)/pnr/2_place.v
 $(LP_DIR)/equiv/place/verdict.txt: $(LP_PLACED_NETLIST) $(LP_DIR)/synth/txdpd.v FORCE
-	$(call equiv_run,$(LP_DIR)/equiv/place,$<,scan_out,{scan_en: 0},$(METAL_DIR)/src/rtl/*.v,$(LP_DIR)/synth)
+	$(call equiv_run,$(LP_DIR)/equiv/place,$<,scan_out,{scan_en: 0},$(LP_DIR)/src/rtl/*.v,$(LP_DIR)/synth)

@@ -22,7 +22,7 @@ fail() {
 command -v poppy > /dev/null || fail "poppy not found"
 mkdir -p "$work" || fail "cannot make $work"
 rm -f "$work/sim.log"
-known=("$root"/rtl/macros/*.v "$root"/tb/cells/ICGx2_ASAP7_75t_L.v)
+known=("$root"/rtl/macros/*.v "$root"/tb/cells/ICGx2_ASAP7_75t_L.v "$root"/tests/cells/ICGx8DC_ASAP7_75t_L.v)
 start=$(date +%s)
 
 case $target in
