@@ -152,7 +152,7 @@ LEVEL_BUILD.txdpd_eco := $(LEVEL_BUILD.txdpd) eco-source $(ECO_DIR)/synth/txdpd.
 LEVEL_BUILD.txdpd_metal := $(LEVEL_BUILD.txdpd_eco) metal-source $(METAL_DIR)/synth/txdpd.v metal-layout metal-handoff \
     metal-equiv
 LEVEL_BUILD.txdpd_m3 := m3-source m3-layout m3-handoff
-LEVEL_BUILD.txdpd_lp := metal-source lp-layout lp-handoff lp-equiv
+LEVEL_BUILD.txdpd_lp := metal-source lp-source lp-layout lp-handoff lp-equiv
 LEVEL_OWN.txdpd := signoff-own scan-enable-report unit-fwd unit-est
 LEVEL_OWN.txdpd_eco := eco-signoff-own eco-paths
 LEVEL_OWN.txdpd_metal := metal-signoff-own metal-paths
@@ -261,8 +261,24 @@ CLEAN_DIRS += $(M3_DIR)
 include m3/m3.mk
 
 # Low-power implementation
-# A layout of its own of the metal revision's RTL, with clock gates inferred by synthesis and a power
-# recovery stage after routing.
+# A layout of its own of the metal revision's RTL with a clock gate in each SRAM wrapper, clock gates
+# inferred by synthesis and a power recovery stage after routing. Only the RTL is copied: the level
+# runs the metal revision's bench, model and cases as they are.
+LP_PATCHES := lp/rtl.patch
+
+.PHONY: lp-source
+lp-source: $(LP_DIR)/src/patched
+
+$(LP_DIR)/src.sha256: $(METAL_DIR)/src.sha256 FORCE
+	$(call checksum,$(METAL_DIR)/src.sha256 $(LP_PATCHES))
+
+$(LP_DIR)/src/patched: $(LP_DIR)/src.sha256 $(METAL_DIR)/src/patched
+	rm -rf $(LP_DIR)/src
+	mkdir -p $(LP_DIR)/src
+	cp -r $(METAL_DIR)/src/rtl $(LP_DIR)/src/
+	for patch in $(LP_PATCHES); do patch -s -p1 -d $(LP_DIR)/src < $$patch || exit 1; done
+	touch $@
+
 include lp/lp.mk
 
 # Sampled DRC windows and congestion picture

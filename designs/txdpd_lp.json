@@ -1,24 +1,25 @@
 {
   "top": "txdpd",
   "files": [
-    "build/metal/src/rtl/basis.v",
-    "build/metal/src/rtl/capture.v",
-    "build/metal/src/rtl/clock_gate.v",
-    "build/metal/src/rtl/coef.v",
-    "build/metal/src/rtl/est.v",
-    "build/metal/src/rtl/est_lane.v",
-    "build/metal/src/rtl/est_seq.v",
-    "build/metal/src/rtl/est_vec.v",
-    "build/metal/src/rtl/filter.v",
-    "build/metal/src/rtl/recip.v",
-    "build/metal/src/rtl/regs.v",
-    "build/metal/src/rtl/reset_sync.v",
-    "build/metal/src/rtl/rx_decode.v",
-    "build/metal/src/rtl/sat.v",
-    "build/metal/src/rtl/sram_cap.v",
-    "build/metal/src/rtl/sram_cov.v",
-    "build/metal/src/rtl/taps.v",
-    "build/metal/src/rtl/txdpd.v"
+    "build/lp/src/rtl/basis.v",
+    "build/lp/src/rtl/capture.v",
+    "build/lp/src/rtl/clock_gate.v",
+    "build/lp/src/rtl/coef.v",
+    "build/lp/src/rtl/est.v",
+    "build/lp/src/rtl/est_lane.v",
+    "build/lp/src/rtl/est_seq.v",
+    "build/lp/src/rtl/est_vec.v",
+    "build/lp/src/rtl/filter.v",
+    "build/lp/src/rtl/macro_clock_gate.v",
+    "build/lp/src/rtl/recip.v",
+    "build/lp/src/rtl/regs.v",
+    "build/lp/src/rtl/reset_sync.v",
+    "build/lp/src/rtl/rx_decode.v",
+    "build/lp/src/rtl/sat.v",
+    "build/lp/src/rtl/sram_cap.v",
+    "build/lp/src/rtl/sram_cov.v",
+    "build/lp/src/rtl/taps.v",
+    "build/lp/src/rtl/txdpd.v"
   ],
   "inc": [],
   "clocks": [

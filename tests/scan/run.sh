@@ -29,7 +29,7 @@ libs=("$lib_dir"/asap7sc7p5t_{INVBUF,SIMPLE,AO,OA}_{LVT,RVT,SLVT}_SS_nldm_*.lib.
 for lib in "${libs[@]}"; do
   [ -s "$lib" ] || fail "missing Liberty file $lib"
 done
-known=("$root"/rtl/macros/*.v "$root"/tb/cells/ICGx2_ASAP7_75t_L.v)
+known=("$root"/rtl/macros/*.v "$root"/tb/cells/ICGx2_ASAP7_75t_L.v "$root"/tests/cells/ICGx8DC_ASAP7_75t_L.v)
 python3 "$root"/tests/scan/cell_models.py --netlist "$netlist" --netlist-out "$work/netlist.v" \
     --models "$work/cells.v" "${known[@]/#/--known=}" "${libs[@]}" || fail "cell models not generated"
 
