@@ -32,18 +32,56 @@ proc pin_location {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# A macro behind a clock gate of its SRAM wrapper (txdpd_lp) keeps its pin
+# on the gate. The gate's own clock pin is taken off instead, and the gate
+# is placed at the macro's clock pin.
+proc clock_gate_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} { return [$iterm getInst] }
+  }
+  return ""
+}
+
+proc place_at_pin {cell macro pin} {
+  lassign [pin_location $pin] x y
+  set box [$macro getBBox]
+  set halo [expr {round($::macro_halo * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  set master [$cell getMaster]
+  if {$x - [$box xMin] < [$box xMax] - $x} {
+    set cell_x [expr {[$box xMin] - $halo - [$master getWidth]}]
+  } else {
+    set cell_x [expr {[$box xMax] + $halo}]
+  }
+  $cell setLocation $cell_x [expr {$y - [$master getHeight] / 2}]
+  $cell setPlacementStatus PLACED
+}
+
 set macro_clocks {}
+set macro_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} { continue }
   set pin [$inst findITerm clk]
   set net [$pin getNet]
   if {$net eq "NULL"} { error "[$inst getName] has no clock" }
+  set gate [clock_gate_driver $net]
+  if {$gate ne ""} {
+    if {[llength [$net getITerms]] != 2} { error "the gated clock [$net getName] of [$inst getName] has other loads" }
+    set gate_clock [$gate findITerm CLK]
+    set siblings [register_clock_pins [$gate_clock getNet]]
+    if {[llength $siblings] == 0} { error "no register shares the clock of [$gate getName]" }
+    $net setSigType CLOCK
+    lappend macro_gates [list $gate $inst [pin_location $pin] $siblings]
+    $gate_clock disconnect
+    place_at_pin $gate $inst $pin
+    continue
+  }
   set siblings [register_clock_pins $net]
   if {[llength $siblings] == 0} { error "no register shares the clock net [$net getName] of [$inst getName]" }
   lappend macro_clocks [list $inst [pin_location $pin] $siblings]
   $pin disconnect
 }
 puts "macro clock pins taken off the tree: [llength $macro_clocks]"
+puts "macro clock gates taken off the tree: [llength $macro_gates]"
 
 # Trunk rule
 # Double spacing on the nets above the leaves keeps signal wires from
@@ -78,10 +116,7 @@ puts "trunk nets with the double rule: $trunk_nets"
 # A macro clock pin loads 25 fF, as much as a whole leaf of registers, so
 # each macro gets a buffer of its own beside the leaf buffer of its
 # nearest register, fed from the same net.
-set db [ord::get_db]
-set macro_buffers {}
-foreach entry $macro_clocks {
-  lassign $entry inst location siblings
+proc leaf_feed {location siblings} {
   lassign $location x y
   set nearest ""
   set best inf
@@ -104,6 +139,14 @@ foreach entry $macro_clocks {
   foreach iterm [$leaf_driver getITerms] {
     if {[$iterm isInputSignal]} { set feed [$iterm getNet] }
   }
+  return [list $feed $nearest $leaf_driver]
+}
+
+set db [ord::get_db]
+set macro_buffers {}
+foreach entry $macro_clocks {
+  lassign $entry inst location siblings
+  lassign [leaf_feed $location $siblings] feed nearest leaf_driver
   set index [llength $macro_buffers]
   set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] clock_macro_buffer_$index]
   set net [odb::dbNet_create $block clock_macro_net_$index]
@@ -115,6 +158,18 @@ foreach entry $macro_clocks {
   $buffer setPlacementStatus PLACED
   lappend macro_buffers [list $buffer $inst]
   puts [format "%-40s fed from %-32s beside %s" [$inst getName] [$feed getName] [$leaf_driver getName]]
+}
+
+# Macro clock gates
+# Each gate goes back on the net that feeds the leaf buffer of the
+# nearest register of its own branch, in the place of the leaf buffer.
+set gate_feeds {}
+foreach entry $macro_gates {
+  lassign $entry gate inst location siblings
+  lassign [leaf_feed $location $siblings] feed nearest leaf_driver
+  [$gate findITerm CLK] connect $feed
+  lappend gate_feeds [list $gate $inst $feed]
+  puts [format "%-40s gate %-40s fed from %-32s beside %s" [$inst getName] [$gate getName] [$feed getName] [$leaf_driver getName]]
 }
 detailed_placement
 
@@ -152,7 +207,62 @@ foreach entry $macro_buffers {
   $buffer swapMaster [$db findMaster $best_size]
   puts [format "%-40s %-20s %.1f ps from the register mean of %.1f ps" [$inst getName] $best_size $best_gap $register_mean]
 }
-set_dont_touch [get_cells clock_macro_buffer_*]
+
+# Macro gate feeds
+# A gate takes its clock straight from the feed net, or through a buffer
+# of the size that brings its macro pin, gate included, nearest the
+# register mean.
+set feed_sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+foreach entry $gate_feeds {
+  lassign $entry gate inst feed
+  set gate_clock [$gate findITerm CLK]
+  estimate_parasitics -placement
+  set best_size direct
+  set best_gap [expr {abs([macro_arrival $inst] - $register_mean)}]
+
+  set index [llength $macro_buffers]
+  set buffer [odb::dbInst_create $block [$db findMaster [lindex $feed_sizes 0]] clock_macro_buffer_$index]
+  set net [odb::dbNet_create $block clock_macro_net_$index]
+  $net setSigType CLOCK
+  $buffer setLocation {*}[$gate getLocation]
+  $buffer setPlacementStatus PLACED
+  $gate_clock disconnect
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $gate_clock connect $net
+  foreach size $feed_sizes {
+    $buffer swapMaster [$db findMaster $size]
+    estimate_parasitics -placement
+    set gap [expr {abs([macro_arrival $inst] - $register_mean)}]
+    if {$gap < $best_gap} {
+      set best_gap $gap
+      set best_size $size
+    }
+  }
+  if {$best_size eq "direct"} {
+    $gate_clock disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+    $gate_clock connect $feed
+  } else {
+    $buffer swapMaster [$db findMaster $best_size]
+    lappend macro_buffers [list $buffer $inst]
+  }
+  puts [format "%-40s feed %-20s %.1f ps from the register mean of %.1f ps" [$inst getName] $best_size $best_gap $register_mean]
+}
+
+# Every macro pin on a gate of its own
+foreach entry $macro_gates {
+  lassign $entry gate inst
+  set net [[$inst findITerm clk] getNet]
+  if {[clock_gate_driver $net] ne $gate || [llength [$net getITerms]] != 2 || [[$gate findITerm CLK] getNet] eq "NULL"} {
+    error "[$inst getName] is not clocked by its own gate [$gate getName]"
+  }
+}
+foreach entry $macro_gates {
+  [lindex $entry 0] setDoNotTouch 1
+}
+set_dont_touch [get_cells -quiet clock_macro_buffer_*]
 detailed_placement
 estimate_parasitics -placement
 report_clock_latency -scenes slow -digits 1 >> $report.tree_built.rpt

@@ -36,10 +36,16 @@ foreach lib [$db getLibs] {
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
-set needed_area [expr {($cell_area + $scan_growth + $macro_area) / $target_utilization}]
-set row_count [expr {int(ceil(sqrt($needed_area / 2.0) / $row_height))}]
-set core_height [expr {$row_count * $row_height}]
-set core_width [expr {2 * $core_height}]
+if {[llength $fixed_core] == 2} {
+  lassign $fixed_core site_count row_count
+  set core_height [expr {$row_count * $row_height}]
+  set core_width [expr {$site_count * $site_width}]
+} else {
+  set needed_area [expr {($cell_area + $scan_growth + $macro_area) / $target_utilization}]
+  set row_count [expr {int(ceil(sqrt($needed_area / 2.0) / $row_height))}]
+  set core_height [expr {$row_count * $row_height}]
+  set core_width [expr {2 * $core_height}]
+}
 set site_count [expr {int(round($core_width / $site_width))}]
 if {abs($site_count * $site_width - $core_width) > 1e-6} {
   error "core width $core_width um is not a whole number of sites"

@@ -64,3 +64,18 @@ gating-slack-bad: scripts/gating_slack.tcl tests/cases/gating_bad/make_case.sh
 	sh tests/cases/gating_bad/make_case.sh $(SDC_FUNC) $(CHECK_OUT)/bad/gating_bad
 	$(call check_must_fail,$(call LAYOUT_CHECK,$(CHECK_DEF),FUNC_SDC=$(CHECK_OUT)/bad/gating_bad/txdpd_func.sdc \
 	    EXTRACTED_SPEF=$(CHECK_OUT)/bad/gating_bad/6_final.spef,scripts/gating_slack.tcl),$(CHECK_OUT)/bad/gating_bad/report.txt,^gating_setup +FAIL)
+
+.PHONY: macro-gates macro-gates-bad
+
+# Each SRAM macro's clock pin on a gate of its own
+macro-gates: scripts/check_macro_gates.tcl
+	$(call require,CHECK_DEF,a layout DEF)
+	@mkdir -p $(CHECK_OUT)
+	$(call LAYOUT_CHECK,$(CHECK_DEF),,scripts/check_macro_gates.tcl) > $(CHECK_OUT)/macro_gates.txt 2>&1; \
+	    status=$$?; $(call show_report,$(CHECK_OUT)/macro_gates.txt,^u_); exit $$status
+
+# The check must fail on one gate bypassed.
+macro-gates-bad: scripts/check_macro_gates.tcl tests/cases/macro_gate_bad/make_case.sh
+	$(call require,CHECK_DEF,a layout DEF)
+	sh tests/cases/macro_gate_bad/make_case.sh $(CHECK_DEF) $(CHECK_OUT)/bad/macro_gate_bad
+	$(call check_must_fail,$(call LAYOUT_CHECK,$(CHECK_OUT)/bad/macro_gate_bad/6_final.def,,scripts/check_macro_gates.tcl),$(CHECK_OUT)/bad/macro_gate_bad/report.txt,^macro_gates +FAIL)

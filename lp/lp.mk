@@ -1,7 +1,9 @@
 # Low-power implementation txdpd_lp
-# The base's flow stages in build/lp, on the netlist with inferred clock gates. The outline, macro
-# columns and pin regions are derived from that netlist, and a recovery stage after routing swaps
-# combinational cells to a higher threshold where their paths keep the margin.
+# The base's flow stages in build/lp, on the level's own RTL with a clock gate in each SRAM wrapper and
+# clock gates inferred by synthesis. The outline is fixed in sites and rows, the macro columns and pin
+# regions are derived from the netlist, the tree step hangs each macro gate on its branch, and a
+# recovery stage after routing swaps combinational cells to a higher threshold where their paths keep
+# the margin.
 
 LP_PNR := $(LP_DIR)/pnr
 LP_NETLIST := $(LP_DIR)/synth/txdpd.v
@@ -15,7 +17,7 @@ LP_MAKE = $(MAKE) --no-print-directory LAYOUT_LEVEL=txdpd_lp POWER_RECOVERY=1 PN
 lp-synth: $(LP_NETLIST) $(LP_DIR)/synth/cells_by_unit.txt
 	@cat $(LP_DIR)/synth/summary.txt $(LP_DIR)/synth/cells_by_unit.txt
 
-$(LP_NETLIST): | $(METAL_DIR)/src/patched
+$(LP_NETLIST): | $(LP_DIR)/src/patched
 
 # Stages
 lp-ci-place: lp-synth
@@ -33,7 +35,7 @@ lp-route: lp-cts
 lp-layout: lp-synth
 	$(LP_MAKE) place final gds
 
-# Proofs: the gated netlist and the placed netlist against the metal revision's RTL
+# Proofs: the gated netlist and the placed netlist against the level's own RTL
 lp-equiv: lp-equiv-synth lp-equiv-place
 
 lp-equiv-synth: $(LP_DIR)/equiv/synth/verdict.txt
@@ -69,7 +71,7 @@ lp-scan-sim-bad: lp-layout
 LP_XCHECK_BENCH := XCHECK_BENCH=$(abspath $(METAL_DIR))/src/tests/xcheck/xcheck_tb.sv
 
 lp-xcheck: lp-layout
-	$(LP_XCHECK_BENCH) bash tools/xcheck.sh rtl $(METAL_DIR)/src/rtl $(LP_DIR)/xcheck
+	$(LP_XCHECK_BENCH) bash tools/xcheck.sh rtl $(LP_DIR)/src/rtl $(LP_DIR)/xcheck
 	$(LP_XCHECK_BENCH) bash tools/xcheck.sh netlist $(LP_PNR)/6_final.v $(LP_DIR)/xcheck
 
 # Thresholds by cell class and the clock gates' enables, each with its bad case
@@ -77,7 +79,7 @@ LP_CHECKS = $(MAKE) --no-print-directory CHECK_PNR=$(LP_PNR) CHECK_OUT=$(LP_DIR)
 
 .PHONY: lp-vt-gating
 lp-vt-gating: lp-layout
-	$(LP_CHECKS) vt-by-class vt-by-class-bad gating-slack gating-slack-bad
+	$(LP_CHECKS) vt-by-class vt-by-class-bad gating-slack gating-slack-bad macro-gates macro-gates-bad
 
 lp-signoff-own: lp-check-floorplan lp-reports lp-vt-gating lp-scan-sim lp-scan-sim-bad lp-xcheck
 
