@@ -3,7 +3,10 @@
 
 import os
 import re
+import shlex
+import subprocess
 import sys
+import tempfile
 
 import klayout.db as db
 
@@ -157,6 +160,91 @@ def check_gds(original_path, renamed_path, old, new, suffix):
     return f"{renamed.cells()} structures and {shapes} shapes as in {os.path.basename(original_path)}, top {new.decode()}"
 
 
+# Routed database
+# Python cannot open the database, so a Tcl helper run by the layout tool (LAYOUT_TOOL holds the command
+# that runs a script) prints a summary of it and writes it back as DEF.
+DATABASE_HELPER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "check_handoff_database.tcl")
+DATABASE_TIMEOUT = 1800
+
+# Summary entries that DEF has no place for, so the database read back from it cannot hold them. They
+# are reported, not compared.
+NOT_CARRIED = {"guides": "route guides", "markers": "marker categories", "access_points": "pin access points"}
+
+
+def database_summary(path, def_path):
+    command = shlex.split(os.environ.get("LAYOUT_TOOL", ""))
+    if not command:
+        raise Failure("LAYOUT_TOOL is not set, so the database cannot be read")
+    environment = dict(os.environ, CHECK_ODB=path, CHECK_DEF=def_path)
+    try:
+        run = subprocess.run(command + [DATABASE_HELPER], env=environment, capture_output=True, text=True,
+                             timeout=DATABASE_TIMEOUT)
+    except (OSError, subprocess.TimeoutExpired) as error:
+        raise Failure(f"summary of {os.path.basename(path)} not written: {error}")
+    summary = {}
+    for line in run.stdout.splitlines():
+        if line.startswith("database "):
+            fields = line.split(" ", 2)
+            summary[fields[1]] = fields[2] if len(fields) > 2 else ""
+    if run.returncode != 0 or summary.get("end") != "1":
+        lines = (run.stdout + run.stderr).strip().splitlines()
+        raise Failure(f"{os.path.basename(path)} unreadable (exit {run.returncode}): {lines[-1][:200] if lines else 'no output'}")
+    return summary
+
+
+def shown(value):
+    return value if len(value) <= 60 else value[:57] + "..."
+
+
+def same_def(written, reference, what):
+    position = first_difference(written, reference)
+    if position is not None:
+        number, text = line_text(written, min(position, len(written) - 1))
+        raise Failure(f"DEF written back differs from {what} at line {number}: {text}")
+
+
+def check_database(original_path, renamed_path, old, new, suffix):
+    read_view(original_path)
+    read_view(renamed_path)
+    renamed_def_path = os.path.join(os.path.dirname(renamed_path), new.decode() + ".def")
+    handed_def = read_text(renamed_def_path)
+    with tempfile.TemporaryDirectory(prefix="handoff_odb_") as folder:
+        renamed = database_summary(renamed_path, os.path.join(folder, "renamed.def"))
+        if renamed["block"] == old.decode():
+            raise Failure(f"still names the block {old.decode()}")
+        if renamed["block"] != new.decode():
+            raise Failure(f"block named {renamed['block']}, expected {new.decode()}")
+        original = database_summary(original_path, os.path.join(folder, "original.def"))
+        if original["block"] != old.decode():
+            raise Failure(f"{os.path.basename(original_path)} names the block {original['block']}, expected {old.decode()}")
+
+        differences = []
+        compared = [key for key in original if key not in NOT_CARRIED and key not in ("block", "end")]
+        for key in compared:
+            value = original[key]
+            expected = word(old).sub(new, value.encode()).decode()
+            if renamed.get(key) != expected:
+                differences.append(f"{key} {shown(expected or 'none')} against {shown(renamed.get(key) or 'none')}")
+        if differences:
+            raise Failure(f"differs from {os.path.basename(original_path)} in " + "; ".join(differences))
+
+        with open(os.path.join(folder, "renamed.def"), "rb") as stream:
+            written = stream.read()
+        same_def(written, handed_def, os.path.basename(renamed_def_path))
+        with open(os.path.join(folder, "original.def"), "rb") as stream:
+            original_def = word(old).sub(new, stream.read())
+        same_def(written, original_def, f"that of {os.path.basename(original_path)} beyond the name")
+
+    detail = (f"block {new.decode()}, {renamed['instances']} instances, {renamed['nets']} nets "
+              f"({renamed['routed_nets']} routed), {renamed['do_not_touch_instances']} dont-touch instances and "
+              f"{renamed['do_not_touch_nets']} nets, {renamed['block_properties']} block properties, "
+              f"{len(compared)} summary entries as in {os.path.basename(original_path)}, DEF written back same as "
+              f"{os.path.basename(renamed_def_path)} and as that of {os.path.basename(original_path)} but for the name")
+    notes = [f"not carried: {label} {original[key] or 'none'} in {os.path.basename(original_path)}, {renamed[key] or 'none'} here"
+             for key, label in NOT_CARRIED.items() if original[key] != renamed[key]]
+    return detail, notes
+
+
 def main():
     if len(sys.argv) != 5:
         sys.exit("usage: check_handoff_names.py FROM_DIR TO_DIR OLD NEW")
@@ -164,7 +252,7 @@ def main():
     old, new = (name.encode() for name in sys.argv[3:])
     checks = [(suffix, check_text) for suffix in TEXT_VIEWS]
     checks += [(suffix, check_liberty) for suffix in LIBERTY_VIEWS]
-    checks += [(".gds", check_gds)]
+    checks += [(".gds", check_gds), (".odb", check_database)]
 
     failed = 0
     for suffix, check in checks:
@@ -174,7 +262,10 @@ def main():
             if not os.path.isfile(original_path):
                 raise Failure(f"original {original_path} missing")
             detail = check(original_path, renamed_path, old, new, suffix)
+            detail, notes = detail if isinstance(detail, tuple) else (detail, [])
             print(f"PASS {new.decode()}{suffix}  {detail}", flush=True)
+            for note in notes:
+                print(f"NOTE {new.decode()}{suffix}  {note}", flush=True)
         except Failure as error:
             print(f"FAIL {new.decode()}{suffix}  {error}", flush=True)
             failed += 1
