@@ -64,7 +64,8 @@ foreach inst [$block getInsts] {
   set net [$pin getNet]
   if {$net eq "NULL"} { error "[$inst getName] has no clock" }
   set gate [clock_gate_driver $net]
-  if {$gate ne ""} {
+  set wrapper [string range [$inst getName] 0 [string last . [$inst getName]]]
+  if {$gate ne "" && [$gate getName] eq "${wrapper}u_clock_gate.u_icg"} {
     if {[llength [$net getITerms]] != 2} { error "the gated clock [$net getName] of [$inst getName] has other loads" }
     set gate_clock [$gate findITerm CLK]
     set siblings [register_clock_pins [$gate_clock getNet]]

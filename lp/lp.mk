@@ -35,6 +35,21 @@ lp-route: lp-cts
 lp-layout: lp-synth
 	$(LP_MAKE) place final gds
 
+# Clock-tree trial before routing, on the tree stage's DEF and placement estimates, and its bad case
+TRIAL_CHECK = PNR_BUILD=$(LP_PNR) PNR_THREADS=$(THREADS) LAYOUT_LEVEL=txdpd_lp LAYOUT_DEF=$(1) \
+    openroad -no_init -no_splash -exit scripts/tree_trial.tcl
+
+.PHONY: lp-tree-trial lp-tree-trial-bad
+lp-tree-trial: lp-cts
+	@mkdir -p $(LP_PNR)/reports
+	$(call TRIAL_CHECK,$(LP_PNR)/3_cts.def) > $(LP_PNR)/reports/tree_trial.txt 2>&1; status=$$?; \
+	    grep -v '^\[' $(LP_PNR)/reports/tree_trial.txt; exit $$status
+
+# One register hung on the clock port's net ahead of the tree must fail the skew line.
+lp-tree-trial-bad: lp-cts
+	sh tests/cases/tree_trial_bad/make_case.sh $(LP_PNR)/3_cts.def $(LP_PNR)/tree_trial_bad
+	$(call must_fail,$(call TRIAL_CHECK,$(LP_PNR)/tree_trial_bad/3_cts.def),$(LP_PNR)/tree_trial_bad/check.txt,^skew  *FAIL)
+
 # Proofs: the gated netlist and the placed netlist against the level's own RTL
 lp-equiv: lp-equiv-synth lp-equiv-place
 
