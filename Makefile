@@ -158,7 +158,8 @@ LEVEL_OWN.txdpd_eco := eco-signoff-own eco-paths
 LEVEL_OWN.txdpd_metal := metal-signoff-own metal-paths
 LEVEL_OWN.txdpd_m3 := m3-signoff-own m3-outline-bad m3-tree-paths m3-cases-check m3-unit-fwd m3-unit-est \
     m3-unit-bad m3-mutant-proof m3-mutant-taps-proof m3-column-proof m3-mutant-column-proof
-LEVEL_OWN.txdpd_lp := lp-signoff-own lp-outline-bad lp-power-split lp-handoff-check lp-handoff-bad
+LEVEL_OWN.txdpd_lp := lp-signoff-own lp-outline-bad lp-power-split lp-handoff-check lp-handoff-bad lp-proofs lp-proofs-bad \
+    lp-tree-trial lp-tree-trial-bad
 
 .PHONY: signoff signoff-own
 signoff: $(foreach level,$(LEVELS),$(LEVEL_BUILD.$(level)))

@@ -132,3 +132,4 @@ LP_DRC_RUNS ?= $(BUILD)/signoff/txdpd_lp $(BUILD)/drc/lp_seed_*
 .PHONY: drc-windows-lp
 drc-windows-lp:
 	$(PYTHON_EXE) scripts/drc_windows.py signoff/txdpd_lp.toml $(foreach pattern,$(LP_DRC_RUNS),'$(pattern)')
+include lp/proofs.mk

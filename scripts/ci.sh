@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Landing checks: specification lock, RTL bench, flow through global placement, equivalence, early sign-off,
 # the same function and early checks for the ECO and metal revisions, and the derivative's and the
-# low-power level's own flows
+# low-power level's own flows and function checks
 set -u
 cd "$(dirname "$0")/.."
 
@@ -66,6 +66,7 @@ background function verdict build/ci/function.log signoff run signoff/txdpd.toml
 background eco-function verdict build/ci/eco_function.log signoff run signoff/txdpd_eco.toml --only "$only"
 background metal-function verdict build/ci/metal_function.log signoff run signoff/txdpd_metal.toml --only "$only"
 background m3-function verdict build/ci/m3_function.log signoff run signoff/txdpd_m3.toml --only "$only"
+background lp-function verdict build/ci/lp_function.log signoff run signoff/txdpd_lp.toml --only "$only"
 
 # The derivative's synthesis, flow through global placement with its own checks, the outline's bad case,
 # the proof of its placed netlist and its early sign-off, beside the base's flow
@@ -84,11 +85,10 @@ background m3-flow m3_flow
 
 # The low-power level's synthesis with inferred clock gates, the proof of that netlist, its flow through
 # global placement with the floorplan check, the outline's bad case, the proof of its placed netlist and
-# its early sign-off, beside the base's flow. Its RTL and bench are the metal revision's, whose function
-# checks run above.
+# its early sign-off, beside the base's flow. Its bench is the metal revision's, run above on its own RTL.
 lp_flow() {
   local part
-  for part in lp-synth lp-equiv-synth lp-ci-place lp-outline-bad; do
+  for part in lp-source lp-synth lp-equiv-synth lp-ci-place lp-outline-bad; do
     echo "--- $part"
     make "$part" || return 1
   done
@@ -99,11 +99,12 @@ lp_flow() {
 }
 background lp-flow lp_flow
 
-# Unit benches of both depths, their bad cases and the proofs of the derivative's mutant survivors
+# Unit benches of both depths, their bad cases, the proofs of the derivative's mutant survivors and the
+# proofs of the low-power level's macro clock gates with their bad cases
 unit_and_proofs() {
   local part
   for part in unit-fwd m3-unit-fwd m3-unit-bad m3-mutant-proof m3-mutant-taps-proof m3-column-proof \
-      m3-mutant-column-proof; do
+      m3-mutant-column-proof lp-proofs lp-proofs-bad; do
     echo "--- $part"
     make "$part" || return 1
   done
@@ -138,6 +139,7 @@ step metal-signoff-function collect metal-function
 step m3-flow collect m3-flow
 step m3-signoff-function collect m3-function
 step lp-flow collect lp-flow
+step lp-signoff-function collect lp-function
 step unit-and-proofs collect unit-and-proofs
 
 for name in "${failures[@]}"; do
