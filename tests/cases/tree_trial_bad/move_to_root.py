@@ -9,13 +9,17 @@ start = text.index("\nNETS ")
 end = text.index("\nEND NETS", start)
 nets = re.split(r"(?m)^(?=\s*- )", text[start:end])
 
-register_pin = re.compile(r"\(\s*(\S+)\s+CLK\s*\)")
-leaf = next(index for index, net in enumerate(nets)
-            if re.match(r"\s*- clknet_leaf_\S+", net) and register_pin.search(net))
-root = next(index for index, net in enumerate(nets) if re.match(r"\s*- clk\s", net))
-register = register_pin.search(nets[leaf]).group(1)
+# Flops by name, from the components
+components = text[text.index("\nCOMPONENTS "):start]
+flops = set(re.findall(r"^\s*- (\S+) (?:DFF|SDF)\S*", components, re.M))
 
-nets[leaf] = register_pin.sub("", nets[leaf], count=1)
+clock_pin = re.compile(r"\(\s*(\S+)\s+CLK\s*\)")
+leaf, register = next((index, match.group(1)) for index, net in enumerate(nets)
+                      if re.match(r"\s*- clknet_leaf_\S+", net)
+                      for match in clock_pin.finditer(net) if match.group(1) in flops)
+root = next(index for index, net in enumerate(nets) if re.match(r"\s*- clk\s", net))
+
+nets[leaf] = re.sub(r"\(\s*" + re.escape(register) + r"\s+CLK\s*\)", "", nets[leaf], count=1)
 name_end = re.match(r"\s*- \S+", nets[root]).end()
 nets[root] = nets[root][:name_end] + f" ( {register} CLK )" + nets[root][name_end:]
 open(target, "w").write(text[:start] + "".join(nets) + text[end:])
