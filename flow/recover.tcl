@@ -79,6 +79,7 @@ proc exclusion {cell inst} {
   }
   if {[regexp {^(DFF|SDF)} $name]} { return register }
   if {[regexp {^ICG} $name]} { return "clock gate" }
+  if {[string match scan_en_buffer_* [$inst getName]]} { return "scan_en tree" }
   if {[$inst isDoNotTouch]} { return dont_touch }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -277,6 +278,20 @@ foreach pass {1 2} {
   set movable [lmap change $kept {dict get $cells [lindex $change 0]}]
 }
 
+# Scan enable tree
+# The layout's timer reads the far-end slew of the long scan_en leaf nets about a quarter below
+# OpenROAD's timer and the sign-off: 245 ps against 336 and 326 ps at the SE pins of one leaf, over
+# the 320 ps limit (run 014). The tree's buffers therefore take the stronger LVT drive, which brings
+# that leaf to 309 ps by OpenROAD's timer.
+set scan_tree {}
+foreach inst [$block getInsts] {
+  if {![string match scan_en_buffer_* [$inst getName]]} { continue }
+  if {![regexp {^(.*_ASAP7_75t_)R$} [[$inst getMaster] getName] -> base]} { continue }
+  swap $inst [$db findMaster ${base}L]
+  dict set scan_tree [$inst getName] 1
+}
+puts "scan_en tree buffers moved to LVT: [dict size $scan_tree]"
+
 # Figures again on a new extraction
 extract_wires
 set after [figures]
@@ -299,7 +314,9 @@ foreach inst [$block getInsts] {
   set new_master [[$inst getMaster] getName]
   if {[$inst getLocation] ne $location || [$inst getOrient] ne $orient} { lappend faults "$name moved" }
   if {$new_master eq $old_master} { continue }
-  if {![dict exists $candidate_names $name]} { lappend faults "$name ($old_master) is no candidate but became $new_master" }
+  if {![dict exists $candidate_names $name] && ![dict exists $scan_tree $name]} {
+    lappend faults "$name ($old_master) is no candidate but became $new_master"
+  }
   if {![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $old_master -> old_base old_vt] ||
       ![regexp {^(.*)_ASAP7_75t_(L|R|SL)$} $new_master -> new_base new_vt] || $old_base ne $new_base} {
     lappend faults "$name changed more than its threshold, $old_master to $new_master"
