@@ -61,8 +61,9 @@ if {[catch {
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] eq "CLOCK" && [$net getWire] eq "NULL"} { incr unrouted }
   }
+  # The timer's net names drop the escapes of the database's, so the net is taken by object.
   foreach pin $enables {
-    set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $pin]]]
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
     if {$net eq "NULL" || [$net getWire] eq "NULL"} { incr unrouted }
   }
   if {$unrouted > 0} { error "$unrouted clock or enable nets have no routed wire" }
@@ -94,6 +95,17 @@ if {[catch {
   foreach row [lrange [lsort -real -index 1 $rows] 0 4] {
     lassign $row gate setup hold start
     puts [format "%-36s %12.1f %12.1f  %s" $gate $setup $hold $start]
+  }
+  # The SRAM wrappers' own gates, for the record
+  set macro_rows {}
+  foreach row $rows {
+    if {[regexp {\.(u_sram|u_cov_\w+)\.u_clock_gate\.u_icg$} [lindex $row 0]]} { lappend macro_rows $row }
+  }
+  if {[llength $macro_rows] > 0} {
+    set macro_setup [lindex [lsort -real -index 1 $macro_rows] 0]
+    set macro_hold [lindex [lsort -real -index 2 $macro_rows] 0]
+    puts [format "\nmacro gates: %d, worst setup %.1f ps at %s, worst hold %.1f ps at %s" [llength $macro_rows] \
+      [lindex $macro_setup 1] [lindex $macro_setup 0] [lindex $macro_hold 2] [lindex $macro_hold 0]]
   }
   set setup_worst [lindex [lsort -real -index 1 $rows] 0]
   set hold_worst [lindex [lsort -real -index 2 $rows] 0]
