@@ -315,7 +315,8 @@ for before any change (run 012).
        blocks silently takes the last one read.
      - The hand-off step renames the top cell to txdpd_lp in every view after sign-off, and a check
        compares each renamed view with the signed-off one.
-     - make lp-handoff-check, and make lp-handoff-bad, in which a LEF left unrenamed fails
+     - make lp-handoff-check, and make lp-handoff-bad, which fails on a LEF or a routed database
+       left unrenamed, a database with a cell moved and one without its dont-touch marks
    * - P5
      - medium
      - The power window and workload come from the configuration, so a shorter window gives a lower
@@ -332,6 +333,71 @@ for before any change (run 012).
      - None at this level, whose RTL is fixed. The goal stays open with its best figure. A clock gate
        in the SRAM wrappers, opened by the chip enable, would save about 50 mW and needs an RTL change.
      - runs 012 and 013; signoff/pending
+
+The macro clock gates that followed P6 changed the architecture again, so that change was reviewed in
+the same way before it was built. P7 to P11 are its findings, each fixed in the plan, and the last
+column names what covers it in run 014.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P7
+     - serious
+     - ICGx2_ASAP7_75t_L into one macro clock pin (25 fF) takes 80 to 88 ps at SS with the 5% late
+       derate and has a rise transition near 140 ps. Behind the macro buffer of run 013 it puts the
+       covariance pins at 348 to 359 ps against the 350 ps cap, and skew at 112 to 123 ps.
+     - The macro gates use ICGx8DC_ASAP7_75t_L (about 38 ps into 25 fF) in a wrapper of their own,
+       with a simulation model and the check that every gate cell has one. Insertion at most 330 ps
+       at SS.
+     - tree trial (321.2 ps insertion, 68.2 ps skew) and scripts/clock_report.tcl on the final
+       layout (302.3 ps insertion, 74.5 ps skew at SS); four-state check and scan shift simulation
+       on the netlist with the x8 gate's model; run 014
+   * - P8
+     - serious
+     - The tree step takes every macro clock pin off the tree and requires a register on the same
+       net. With the gate in the wrapper the net holds only the gate, so the step stops. Relaxed, it
+       would hang the macro pin beside a register and cut the gate out, and the netlist would no
+       longer equal the RTL.
+     - The step moves to the gate: the gate's clock pin is taken off, the gate placed at its macro,
+       and its feed sized so that the macro pin arrives nearest the register mean. A check fails
+       unless each macro clock pin is driven by its own gate.
+     - make macro-gates on the final layout (22 of 22) and its bad case with one gate bypassed; the
+       tree step stops unless each macro pin is on its own gate; the placed netlist proved equal to
+       the level's RTL; run 014
+   * - P9
+     - medium
+     - The plan nested the covariance gates behind the estimator's gate, saying that a held enable
+       would clock a stopped macro. enable_a and enable_b load 0 at the edge that sets the
+       estimator idle, so that case cannot occur and the reason was wrong.
+     - The nesting stays for a sound reason: each macro keeps its instance's clock branch, the
+       change stays inside the wrapper, and the gate takes the place of the macro's feed buffer.
+     - make lp-proofs; tree trial (covariance pins 4.9 to 29.7 ps after the register mean); clock
+       report on the final layout
+   * - P10
+     - medium
+     - A miter of the gated and ungated wrappers cannot close by induction, since two memories that
+       differ in one word agree at the outputs until that word is read. The proof stays undecided,
+       which counts as a failure.
+     - Two proofs on the models: the gate passes a rising edge exactly when the clock rises with
+       the enable or the test input high, and one macro edge with ce_in low leaves rd_out and the
+       memory unchanged.
+     - make lp-proofs (in CI) and make lp-proofs-bad, which fails on the enable inverted and on a
+       model that reads or writes with ce_in low; the locked bench on the level's RTL and netlists
+       in run 014
+   * - P11
+     - minor
+     - The plan gave 7 um2 and 44.9% for the added gates. ICGx8DC_ASAP7_75t_L is 0.700 um2, so the
+       22 gates add 15.4 um2 and utilization reaches 44.87%, which leaves about 29 um2 under the
+       floorplan check's 45.0%.
+     - Figures corrected. The outline is fixed at run 013's and held by a goal on the die area.
+     - floorplan check (44.95%, since synthesis added 18 um2 of other cells) and the goal
+       die_area_um2 (24,149 um2) in run 014
 
 Mutant survivors
 ----------------

@@ -27,8 +27,10 @@ txdpd_m3.spef, txdpd_m3_func.sdc, txdpd_m3_shift.sdc, txdpd_m3.odb, txdpd_m3.def
 Liberty library and module are named txdpd_m3 too, so one library can hold both blocks.
 
 The low-power implementation txdpd_lp is a fifth deliverable. It replaces the metal revision with the
-same function, ports, budgets and CAP (0xD112), in a layout of its own with clock gates inferred by
-synthesis, so it is not interchangeable with the revisions in the floorplan of the chip. ``make
+same function, ports, budgets and CAP (0xD112), in a layout of its own with a clock gate in each SRAM
+wrapper and clock gates inferred by synthesis, so it is not interchangeable with the revisions in the
+floorplan of the chip. CAP reads the same on both, so a chip tells txdpd_lp from the metal revision
+by its cell name only. ``make
 lp-handoff`` writes its views into build/lp/pnr/handoff/ under the RTL's top name, and after sign-off
 ``make lp-handoff-check`` renames them into build/lp/pnr/handoff_lp/ as txdpd_lp.v, txdpd_lp.def,
 txdpd_lp.lef, txdpd_lp_SS.lib, txdpd_lp_FF.lib, txdpd_lp.gds, txdpd_lp.spef, txdpd_lp_func.sdc,
@@ -100,7 +102,9 @@ capture on the same clock spine with no retiming FIFO, so the chip's spine must 
 block's pin with the same latency, within the skew that the neighbors' budgets allow. The derivative
 has a clock tree of its own on its larger die, held to the same limits of 350 ps insertion delay and
 80 ps skew; runs 010 and 011 measured 253.0 ps and 29.8 ps at SS. txdpd_lp's tree also passes
-through the 102 gates that synthesis inferred, and run 013 measured 279.8 ps and 43.8 ps at SS.
+through the 101 gates that synthesis inferred, and each of its 22 macro clock pins is driven by an
+ICGx8DC_ASAP7_75t_L of its own wrapper, opened by the macro's chip enable. Run 014 measured
+302.3 ps of insertion and 74.5 ps of skew at SS.
 
 =============  =========  ========  ==================================================
 Interface      Edge       Budget    Meaning
@@ -142,8 +146,9 @@ build/eco/pnr/scan_chains.txt: its chain 7 holds the clip flag and is one flop l
 revision adds no flop and keeps the ECO revision's chains. The derivative's list is
 build/m3/pnr/scan_chains.txt, with 16 chains of 523 or 524 flops, and the low-power level's
 build/lp/pnr/scan_chains.txt, with 16 chains of 428 or 429 flops. The clock gates take scan_en as their
-test enable and are open during shift, the 102 gates that synthesis inferred in txdpd_lp included. The first stage of the reset synchronizer is the only register
-outside the chains.
+test enable and are open during shift, the 101 gates that synthesis inferred in txdpd_lp and its 22
+macro gates included. The first stage of the reset synchronizer is the only register outside the
+chains.
 
 The parent must drive scan_en, scan_in[15:0] and clk for test, and read scan_out[15:0]. Each of them
 meets one port buffer inside the block. scan_en feeds a buffer tree of its own (one root buffer, then

@@ -481,26 +481,28 @@ Names. The top module and every hand-off view are named txdpd_m3, so that a libr
 Low-power implementation
 ------------------------
 
-txdpd_lp is a new layout of the metal revision's RTL that aims at less power on the sustained workload.
-The four chains of the radio carry four blocks, so each block's power counts four times. Its RTL,
-bench, ports, pins, clock, modes, port budgets and 22 macros are the metal revision's, and CAP reads
-0xD112, so firmware and the loopback alignment see no difference. Its own netlist has clock gates
-inferred by synthesis, its own outline, and a power recovery stage after routing. It has its own
-sign-off configuration (signoff/txdpd_lp.toml), whose limits are the base's with a goal of at most
-87.4 mW on the whole run test=workload, in func mode at SS.
+txdpd_lp is a new implementation of the metal revision that draws less power on the sustained
+workload. The four chains of the radio carry four blocks, so each block's power counts four times.
+Its bench, ports, pins, clock, modes, port budgets and 22 macros are the metal revision's, and CAP
+reads 0xD112, so firmware and the loopback alignment see no difference. Its RTL is the metal
+revision's with one change, a clock gate in each SRAM wrapper (lp/rtl.patch, applied to a copy in
+build/lp/src). Its netlist has clock gates inferred by synthesis, its outline is its own, and a power
+recovery stage follows routing. It has its own sign-off configuration (signoff/txdpd_lp.toml), whose
+limits are the base's with a goal of at most 87.4 mW on the whole run test=workload, in func mode at
+SS, and a goal on the die area of its fixed outline.
 
 The RTL's top module stays txdpd, since the bench instantiates it. After sign-off the hand-off step
-renames the top cell to txdpd_lp in the netlist, DEF, LEF, Liberty, GDS, SPEF and SDC, so a library
-can hold txdpd_lp beside the released txdpd (integration.rst).
+renames the top cell to txdpd_lp in every view, the routed database included, so a library can hold
+txdpd_lp beside the released txdpd (integration.rst). CAP does not tell the two apart.
 
 Power
 ~~~~~
 
 The sign-off's power check counts each macro's Liberty power and adds the macro powers of the
 specification (1.4 mW for each fakeram7_256x32 and 0.5 mW for each fakeram7_64x28) on top. The
-Liberty views charge 1.345 pJ on each edge of the macro clock pin, whether or not the chip enable is
-high, so a macro whose clock runs in every cycle takes 2.85 mW. The metal revision's 97.2 mW on the
-workload therefore splits as follows (run 012):
+Liberty views charge 1.345 pJ on each edge of the macro clock pin, rising or falling, whether or not
+the chip enable is high, so a macro whose clock runs in every cycle takes 2.85 mW. Run 012 split the metal
+revision's 97.2 mW on the workload as follows:
 
 ============================  =======  =====================================================
 Part                          mW       Note
@@ -513,26 +515,78 @@ logic and buffers             8.46     of which 1.96 in hold and repair buffers
 total                         97.19
 ============================  =======  =====================================================
 
-A layout of the same RTL can change only the 19.5 mW outside the macros, and the goal of 87.4 mW
-needs half of that. In the workload the capture macros' chip enables are high in 0.8% of the cycles
-and the covariance macros' in 12 to 13%, while their clocks run in 100% and 90.6% of them. A clock
-gate in each SRAM wrapper, opened by the chip enable, would save about 50 mW by the same figures. It
-is an RTL change, so it is not part of this level.
+A layout of the same RTL could change only the 19.5 mW outside the macros, and run 013 took that part
+to 16.4 mW with inferred gates, the tree's sizing and threshold recovery, 94.1 mW in all. The macros'
+clock-pin energy is the lever: in the workload the capture macros' chip enables are high in 0.8% of
+the cycles and the covariance macros' in 12 to 13%, while their clocks ran in 100% and 90.6% of them.
+With a gate on each macro's clock, opened by its chip enable, the clock-pin energy follows the access
+rate. Run 014 measured 41.4 mW on the same workload:
 
-Clock gating
-~~~~~~~~~~~~
+============================  =======  =====================================================
+Part                          mW       Note
+============================  =======  =====================================================
+macros, Liberty               8.77     clock pins 5.93, leakage 2.84
+macros, specification         16.40    fixed
+clock tree                    1.78
+flops                         6.52     6,857 flops
+logic and buffers             7.97     of which 1.73 in hold and repair buffers
+total                         41.44
+============================  =======  =====================================================
+
+A capture macro's clock pin now takes about 0.022 mW and a covariance macro's 0.35 to 0.39 mW, which
+are 0.8% and 12.4% to 13.6% of the ungated figure.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+sram_cap and sram_cov each gate their macro's clock through macro_clock_gate, a wrapper around one
+ICGx8DC_ASAP7_75t_L. The gate's enable is the macro's chip enable (ce_in), and its test input is
+scan_en, so in shift mode every macro sees the shift clock as in the released revisions. Outside the
+wrappers, the only change is the scan_en connection to each of the 22 instances.
+
+The gate drives one macro clock pin of about 25 fF. ICGx2_ASAP7_75t_L, the cell of the register
+gates, takes 80 to 88 ps into that load at SS with a rise transition near 140 ps, while the x8 cell
+takes about 38 ps. Its simulation model is tests/cells/ICGx8DC_ASAP7_75t_L.v. The netlist simulations
+build every other cell's model from its Liberty function and stop on a latch or statetable cell that
+has no model of its own, so a gate cell without a model cannot pass unnoticed.
+
+Every chip enable is a register output (macro_enable in capture, enable_a and enable_b in est_seq), so
+each gate's enable path runs from one flop to one gate, and the clock-gating check times it. The
+capture macros' gates run off the free clock. The covariance macros' gates stay behind the
+estimator's gate (u_est.u_clock_gate), so each macro keeps the clock branch that its instance had and
+the change stays inside the wrapper. A macro gate takes the place of the buffer that fed the macro,
+so it adds no depth against the registers of its branch.
+
+A macro that gets no clock edge must do what it does at an edge with ce_in low, which the macro models
+define as keeping rd_out and every word. A proof that compares gated and ungated wrappers cannot close
+by induction, since two memories that differ in one word agree at the outputs until that word is
+read. Two proofs take its place (make lp-proofs, in CI):
+
+- The gate, on its model, passes a rising edge exactly when the clock rises with the enable or the
+  test input high in the low phase before the edge. Its output is low while the clock is low and does
+  not change while the clock stays high (tests/proofs/gate.sby, abc pdr).
+- One clock edge with ce_in low leaves rd_out and the word at any address unchanged, on both macro
+  models (tests/proofs/macro.sby, k-induction).
+
+Each proof must end on its pass line, so an undecided proof fails. make lp-proofs-bad runs them on
+broken copies (the gate's enable inverted, a model that loads rd_out with ce_in low, and one that
+writes with ce_in low) and requires each to fail. The synthesized and placed netlists are proved equal
+to the level's own RTL.
+
+Register clock gating
+~~~~~~~~~~~~~~~~~~~~~
 
 Synthesis turns register enables into clock gates of one cell, ICGx2_ASAP7_75t_L, the cell of the
-clock_gate wrapper, whose simulation model the benches have. A gate serves at least 8 flops and at
-most 64, and each enable gets its own gates, so no gate serves two register-file entries. The netlist
-has 102 inferred gates for 3,452 of its 6,857 flops:
+clock_gate wrapper. A gate serves at least 8 flops and at most 64, and each enable gets its own gates,
+so no gate serves two register-file entries. The netlist has 101 inferred gates for 3,436 of its
+6,857 flops:
 
 =================  =====  ============================================================
 Unit               Gates  Registers gated
 =================  =====  ============================================================
 u_est/u_est_vec    40     every entry of g, k and w, the regressor taps, the error
 u_coef             27     shadow and active coefficients, each behind its bank's gate
-u_regs             12     configuration registers
+u_regs             11     configuration registers
 u_est/u_recip      7      normalizer and Newton steps
 u_capture          6      capture control behind the write gate
 u_est/u_est_seq    5      sequencer words loaded once an update
@@ -543,12 +597,52 @@ u_taps             1      the tap line
 Inside the estimator, the coefficient register and the capture path the inferred gates sit behind
 the RTL's own gates, so those flops see two gate levels and the others one. This nesting is planned,
 since the estimator holds most of the gated flops and its clock is already stopped between blocks.
-The tree builder balances both depths, and the tree trial on the first gated netlist gave 65.5 ps of
-skew between 211.5 and 277.0 ps of latency at SS by the timer's report, with setup and hold met.
-
 A gated register still takes the synchronous reset, because its enable includes the reset term.
 Synthesis ties the test input of each inferred gate low, so scan insertion connects it to scan_en as
 the RTL's gates are, and in shift mode every gate is open.
+
+Without a hold multiplexer, a gated flop's D pin follows its source in every cycle. The 288 shadow
+coefficient flops share the update's write bus, so their data-pin energy rose from 0.2 uW to 64 uW
+(run 013 against run 012), which is why u_coef draws more than in the metal revision.
+
+Clock tree
+~~~~~~~~~~
+
+The tree builder balances the gated branches with the free ones. The macro step of the base moves to
+the gates. Before the tree is built, each macro gate's clock pin is taken off its net and the gate is
+placed at its macro's clock pin. Once the tree stands, the gate goes back on the net that feeds the
+leaf buffer of the nearest register of its own branch, either directly or through a buffer, whichever
+brings the macro pin, gate included, nearest the registers' mean arrival at SS. The step stops unless
+each macro's clock pin is then driven by its own gate, and scripts/check_macro_gates.tcl checks the
+same on the final layout (make macro-gates, with a bad case in which one gate is bypassed).
+
+The released levels' covariance macros also sit behind a gate, the estimator's, which drives many
+registers. The step treats a macro as gated only when its own wrapper's gate drives it, so the
+released levels' trees are built exactly as before.
+
+The tree trial on the first gated netlist (scripts/tree_trial.tcl on the tree stage's DEF, with
+placement estimates, make lp-tree-trial) gave these figures at SS, with hold at FF:
+
+=====================================  ==========================================================
+Figure                                 Trial (run 014's tree stage)
+=====================================  ==========================================================
+insertion, latest register             321.2 ps (trial limit 330 ps)
+skew over registers and macros         68.2 ps (limit 80 ps)
+register mean                          271.6 ps
+capture macro pins                     274.5 to 283.7 ps (+2.9 to +12.1 ps from the mean)
+covariance macro pins                  276.5 to 301.3 ps (+4.9 to +29.7 ps from the mean)
+hold at FF, worst                      +5.0 ps (a scan input in u_est_seq)
+hold at FF, 828 macro input pins       +8.2 ps (wd_in of a covariance macro)
+setup at SS, worst                     +19.2 ps (u_basis)
+setup at SS, into a macro              +470.8 ps (ce_in of a covariance macro)
+setup at SS, out of a macro            +381.9 ps (rd_out to u_est_seq)
+=====================================  ==========================================================
+
+These are estimates before routing, by OpenROAD's timer on the placed wires; the routed layout's own
+figures are in the run record. The covariance macros arrive later than the capture macros, since
+their branch runs through the estimator's gate. 21 of the 22 gates take their clock straight from the
+feed net, since any buffer would have brought them later still, and one takes it through a
+BUFx6f_ASAP7_75t_L.
 
 Thresholds
 ~~~~~~~~~~
@@ -560,27 +654,36 @@ FF. The cells of the three threshold libraries differ only in their implant laye
 new routing. Sizing down after routing was tried too and gave no gain, since the new routes of the
 resized cells' nets cost more than the smaller cells saved (run 013).
 
+The same stage then moves the 307 buffers of the scan_en tree from RVT to LVT. Each leaf of that tree
+drives up to 24 SE pins over a long net, and the layout's timer reads the far-end slew of such a net
+about a quarter lower than the sign-off does. One leaf in u_est_lane0 reached 326 ps at the sign-off
+against the 320 ps limit while the layout's timer read 245 ps (run 014), and with LVT drive it is
+about 309 ps.
+
 Outline
 ~~~~~~~
 
-flow/floorplan.tcl derives the outline from this level's netlist in the steps of the base (Floorplan).
-The inferred gates remove the hold multiplexers, so the netlist is smaller than the base's.
+The outline was derived from this level's netlist at its first full pass (run 013) in the steps of
+the base (Floorplan), and it is fixed from then on. flow/settings.tcl gives it as 3,950 sites by 395
+rows, and the level's limits hold the die area as a goal.
 
 ================================  ======================
-Step                              txdpd_lp
+Item                              txdpd_lp
 ================================  ======================
-standard cells, synthesis         6,181.0 um2
-growth in the scan swap           499.9 um2
-macros                            3,511.2 um2
-core needed at 45%                22,649.1 um2
 rows of 0.27 um                   395, 106.650 um
 width, sites of 0.054 um          213.300 um, 3,950
 core area                         22,748.4 um2
-starting utilization              44.80%
 die, 2.16 um margin               217.620 x 110.970 um
 die area                          24,149.3 um2
+standard cells, synthesis         6,214.0 um2
+growth in the scan swap           499.9 um2
+macros                            3,511.2 um2
+starting utilization              44.95%
 ================================  ======================
 
+At run 013 the starting utilization was 44.80%. The 22 macro gates add 15.4 um2 (0.700 um2 each),
+and synthesis of the new RTL gave 18 um2 more of other cells, so the figure is now 44.95%, inside the
+floorplan check's band of 44.5% to 45.0%. The band leaves 11 um2 for further growth of the netlist.
 The macros, pins and regions are placed by the base's scripts on this outline. The level keeps no
 ECO rooms, since its RTL already has the late changes, and it spreads the 32 spare groups as the base
 does.

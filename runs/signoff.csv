@@ -44,21 +44,21 @@ txdpd_lp,bench_forward_samples_per_cycle,1
 txdpd_lp,bench_unknowns,9
 txdpd_lp,bench_update_cycles,109
 txdpd_lp,bench_update_interval_cycles,122
-txdpd_lp,cell_area_um2,7344.94
+txdpd_lp,cell_area_um2,7416.71
 txdpd_lp,core_area_um2,22748.4
 txdpd_lp,die_area_um2,24149.3
 txdpd_lp,excepted_endpoints,4
 txdpd_lp,exceptions,5
-txdpd_lp,hold_slack_ns,0.010831
+txdpd_lp,hold_slack_ns,0.011803
 txdpd_lp,max_delays_ns,10.943
 txdpd_lp,period_ns,0.943
-txdpd_lp,power_mw,94.0893
-txdpd_lp,setup_slack_ns,0.011668
-txdpd_lp,synth_cells,42189
-txdpd_lp,timed_endpoints,36352
+txdpd_lp,power_mw,41.4372
+txdpd_lp,setup_slack_ns,0.012757
+txdpd_lp,synth_cells,42572
+txdpd_lp,timed_endpoints,36415
 txdpd_lp,update_interval_at_13_unknowns,254.543
 txdpd_lp,update_margin_cycles,13
-txdpd_lp,wire_length_um,372750
+txdpd_lp,wire_length_um,378731
 txdpd_m3,bench_forward_latency_cycles,13
 txdpd_m3,bench_forward_samples_per_cycle,1
 txdpd_m3,bench_unknowns,13

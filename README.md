@@ -8,7 +8,8 @@ applies the correction between blocks. It is a flat ASAP7 layout of about 52,500
 macros, built at five levels: the base at memory depth M = 2; the ECO revision, which adds the
 denominator floor and the sticky clip flag to the routed base; the metal revision, which adds a FLOOR
 status bit and the revision number from spare gates; the derivative txdpd_m3 at M = 3; and txdpd_lp,
-a low-power layout of the metal revision's RTL with clock gates inferred by synthesis.
+a low-power implementation of the metal revision with a clock gate in each SRAM wrapper and clock
+gates inferred by synthesis.
 
 ![Routed layout](doc/images/layout.png)
 
@@ -19,44 +20,46 @@ half. The other levels' pictures and the congestion maps are in doc/images/.
 ## Targets and results
 
 Figures of the four released levels come from run 011, `make signoff` on a clean clone of commit
-29ef713, and those of txdpd_lp from run 013, `make signoff LEVELS=txdpd_lp` on a clean clone of
-commit 3093f49 (runs/README.rst lists the runs). Slacks are in ps at SS (setup) and FF (hold).
+29ef713, and those of txdpd_lp from run 014, `make signoff LEVELS=txdpd_lp` on a clean clone of
+commit 6060004 (runs/README.rst lists the runs). Slacks are in ps at SS (setup) and FF (hold).
 
 | Target | Limit | Base | ECO revision | Metal revision | txdpd_m3 | txdpd_lp | Source |
 |---|---|---|---|---|---|---|---|
-| Setup, functional, 943 ps | 0 | +23.0 | +22.3 | +22.3 | +20.1 | +11.7 | sign-off |
-| Setup, scan shift, 10 ns | 0 | +6,258 | +6,258 | +6,258 | +6,323 | +6,303 | sign-off |
-| Hold at FF, both modes | 0 | +1.7 | +1.8 | +1.7 | +11.1 | +10.8 | sign-off |
-| Clock insertion delay at SS | at most 350 ps | 265.3 | 265.3 | 265.3 | 253.0 | 279.8 | scripts/clock_report.tcl |
-| Clock skew at SS | at most 80 ps | 28.8 | 28.8 | 28.8 | 29.8 | 43.8 | scripts/clock_report.tcl |
+| Setup, functional, 943 ps | 0 | +23.0 | +22.3 | +22.3 | +20.1 | +12.8 | sign-off |
+| Setup, scan shift, 10 ns | 0 | +6,258 | +6,258 | +6,258 | +6,323 | +6,285 | sign-off |
+| Hold at FF, both modes | 0 | +1.7 | +1.8 | +1.7 | +11.1 | +11.8 | sign-off |
+| Clock insertion delay at SS | at most 350 ps | 265.3 | 265.3 | 265.3 | 253.0 | 302.3 | scripts/clock_report.tcl |
+| Clock skew at SS | at most 80 ps | 28.8 | 28.8 | 28.8 | 29.8 | 74.5 | scripts/clock_report.tcl |
 | SLVT share of cells | at most 25% | 8.6% | 8.6% | 8.6% | 10.4% | 2.5% | scripts/vt_share.tcl |
-| Static IR drop per rail (estimate) | at most 3% | 1.1% | 1.1% | 1.1% | 1.1% | 1.1% | sign-off |
-| Power on the workload at SS (estimate) | txdpd_lp: at most 87.4 mW | 97.2 mW | 97.2 mW | 97.2 mW | 102.5 mW | 94.1 mW, not met | sign-off |
-| Die area | per level | 24,987 um2 | same | same | 28,353 um2 | 24,149 um2 | sign-off |
-| Core outline | 2:1 at 45% | 44.93% | same | same | 44.84% | 44.80% | scripts/check_floorplan.tcl |
+| Static IR drop per rail (estimate) | at most 3% | 1.1% | 1.1% | 1.1% | 1.1% | 0.3% | sign-off |
+| Power on the workload at SS (estimate) | txdpd_lp: at most 87.4 mW | 97.2 mW | 97.2 mW | 97.2 mW | 102.5 mW | 41.4 mW | sign-off |
+| Die area | per level | 24,987 um2 | same | same | 28,353 um2 | 24,149 um2 (24,140 to 24,160) | sign-off |
+| Core outline | 2:1 at 45% | 44.93% | same | same | 44.84% | 44.95% | scripts/check_floorplan.tcl |
 | Layers | signals M1 to M7, power M8 and M9 | signals M2 to M7 | same | same, V5 to M9 held | M2 to M7 | M2 to M7 | sign-off |
 | Scan | full scan, 16 chains | 428 or 429 flops | 429 in chain 7 | as ECO | 523 or 524 | 428 or 429 | tests/scan |
 | Forward throughput | 1 sample a cycle | 1.000 | 1.000 | 1.000 | 1.000 | 1.000 | bench, workload |
 | Forward latency | at most 16 cycles | 13 | 13 | 13 | 13 | 13 | bench |
 | Update length of interval | within the interval | 109 of 122 | 109 of 122 | 109 of 122 | 184 of 256 | 109 of 122 | bench, workload |
-| Cells | about 50,000 | 52,511 placed | 52,607 | 52,607 | 62,450 | 49,933 | sign-off |
+| Cells | about 50,000 | 52,511 placed | 52,607 | 52,607 | 62,450 | 50,751 | sign-off |
 | Cells moved after freeze | at most 2% | - | 0 | 0 | - | - | sign-off, frozen |
-| DRC and router violations | none | 0 in 200 of 276 windows | 0 in 207 of 276 | 0 in 189 of 276 | 0 in 229 of 312 | 0 in 154 of 264 | sign-off, runs/drc_windows.rst |
+| DRC and router violations | none | 0 in 200 of 276 windows | 0 in 207 of 276 | 0 in 189 of 276 | 0 in 229 of 312 | 0 in 157 of 264 | sign-off, runs/drc_windows.rst |
 
 Power and IR figures rest on the SRAMs' typical-only views and are estimates. The power figure counts
-each macro's Liberty power (61.3 mW, nearly all clock-pin energy in every cycle) plus the
-specification's 16.4 mW for the macros.
+each macro's Liberty power plus the specification's 16.4 mW for the macros. The Liberty power is
+nearly all clock-pin energy, 61.3 mW on the released levels, whose macro clocks run in every cycle,
+and 8.8 mW on txdpd_lp, whose SRAM wrappers gate each macro's clock with its chip enable.
 
 ## Status
 
 - Release 1.2 (commit 730de5b, run 011): SIGNOFF PASS for txdpd, txdpd_eco, txdpd_metal and txdpd_m3, and every own check passed.
 - The RTL is frozen at commit 15be429; the late changes are patches in eco/ and scripts on the routed layouts, each proved equal to its RTL.
-- txdpd_lp (run 013, clean clone of 3093f49): SIGNOFF OPEN, 27 checks passed, the power goal open; every own check passed.
+- txdpd_lp (run 014, clean clone of 6060004): SIGNOFF PASS with both goals met (41.4 mW, 24,149 um2), and every own check passed. Its RTL gates each SRAM macro's clock in the wrapper (lp/rtl.patch).
 
 Open points, with their detail in runs/ and doc/:
 
-- txdpd_lp misses its power goal: 94.1 mW against 87.4 after three attempts, because the macros' clocks run whether or not they are accessed (signoff/pending, runs/013).
-- The DRC deck has drawn only part of each die's windows: base 200 of 276, ECO 207, metal 189, derivative 229 of 312, txdpd_lp 154 of 264 (runs/drc_windows.rst).
+- Release 1.3, a `make signoff` over all five levels on one clean clone and `make release`, has not been run; txdpd_lp has passed on its own (run 014).
+- The DRC deck has drawn only part of each die's windows: base 200 of 276, ECO 207, metal 189, derivative 229 of 312, txdpd_lp 157 of 264 (runs/drc_windows.rst).
+- txdpd_lp's clock skew is 74.5 ps against the 80 ps limit, up from 43.8 ps in run 013; the cause was not traced.
 - The final netlists' match to the RTL rests partly on random cycles (sign-off rtl check); the synthesized and late-change netlists are proved in full.
 - Sign-off counts the mutant survivors that are proved unobservable (doc/design_review.rst); the est_seq proof starts from one reset cycle.
 - The antenna check is N/A on every level ("the kit has no antenna rules").
@@ -73,8 +76,10 @@ The test command, which continuous integration runs on a clean clone, is:
 It runs the model's checks, the sign-off command on the lock, the design description, the bench,
 mutants and coverage of every level, synthesis and the layout flow through global placement with the
 floorplan check, equivalence of the placed netlist and the early sign-off for the base, the
-derivative and txdpd_lp, the early sign-off of the ECO and metal revisions, the unit benches and the
-survivor proofs. It ends with `N passed, M failed`. On commit c973062 it passed 21 of 21 in 26 min 18 s with other runs of the project beside it, and 19 min 50 s on 6caa9ba (runs/013).
+derivative and txdpd_lp, the early sign-off of the ECO and metal revisions, the unit benches, the
+survivor proofs and the proofs of txdpd_lp's macro clock gates. It ends with `N passed, M failed`.
+On commit 6060004 it passed 22 of 22 in 25 min 21 s, with the low-power level's own checks, three
+DRC draws and its pictures running beside it (runs/014). It has not been timed alone since.
 
 `make signoff` rebuilds every level from a clean checkout to GDS, proves each netlist, runs the
 sign-off command and the own checks on each, and records the figures in runs/signoff.csv; `LEVELS=`
