@@ -123,9 +123,15 @@ macro gate proofs                      3 of 3 pass; 3 bad copies fail
 tree trial                             passes (see above); a register on the root net fails
 =====================================  ======================================================
 
-The clock skew rose from 43.8 ps (run 013) to 74.5 ps, 5.5 ps inside the limit. Its latest pin is a
-register of u_est_seq behind the estimator's gate and its earliest one of u_capture's loopback
-registers. The tree trial had 68.2 ps. The cause of the rise was not traced.
+The clock skew rose from 43.8 ps (run 013) to 74.5 ps, 5.5 ps inside the limit, and the tree trial
+had 68.2 ps. Its latest pin is a register of u_est_seq behind the estimator's gate, and its earliest
+one of u_capture's loopback registers. Read by OpenROAD's timer on both final layouts, the latest
+registers of u_est_seq, u_est_lane0 and u_est_lane1 moved from about 273 to 301 ps, while the
+earliest of most units moved from about 235 to 225 ps. The latest pin hangs below
+clknet_2_0__f_u_est__3225_, a net that now also feeds six macro gates directly, with its wire
+running to their macros' pins. In run 013 a buffer beside the nearest register took that load. The
+lanes' latest registers sit on branches without a macro gate, so this explains only part of the
+rise, and the rest was not traced.
 
 ``bash .ci/run`` on a clean clone of commit 6060004 with an empty HOME passed 22 of 22 in 25 min 21
 s, with this run's own checks, three DRC draws and the level's pictures beside it.
