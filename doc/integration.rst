@@ -29,17 +29,16 @@ Liberty library and module are named txdpd_m3 too, so one library can hold both 
 The low-power implementation txdpd_lp is a fifth deliverable. It replaces the metal revision with the
 same function, ports, budgets and CAP (0xD112), in a layout of its own with a clock gate in each SRAM
 wrapper and clock gates inferred by synthesis, so it is not interchangeable with the revisions in the
-floorplan of the chip. CAP reads the same on both, so a chip tells txdpd_lp from the metal revision
-by its cell name only. ``make
-lp-handoff`` writes its views into build/lp/pnr/handoff/ under the RTL's top name, and after sign-off
-``make lp-handoff-check`` renames them into build/lp/pnr/handoff_lp/ as txdpd_lp.v, txdpd_lp.def,
-txdpd_lp.lef, txdpd_lp_SS.lib, txdpd_lp_FF.lib, txdpd_lp.gds, txdpd_lp.spef, txdpd_lp_func.sdc,
-txdpd_lp_shift.sdc and txdpd_lp.odb, and checks that each differs from its signed-off view only in the
-name. A block cannot be renamed in place, so txdpd_lp.odb is read back from the renamed DEF with the
-technology and libraries of the signed-off database, and takes over its dont-touch marks, block
-properties, global connection rules and routing layers. The check writes both databases back as DEF
-and finds them the same but for the name. The route guides and the router's markers are not carried,
-because DEF has no place for them.
+floorplan of the chip. CAP reads the same on both, so a chip tells txdpd_lp from the metal revision by
+its cell name only. ``make lp-handoff`` writes its views into build/lp/pnr/handoff/ under the RTL's top
+name, and after sign-off ``make lp-handoff-check`` renames them into build/lp/pnr/handoff_lp/ as
+txdpd_lp.v, txdpd_lp.def, txdpd_lp.lef, txdpd_lp_SS.lib, txdpd_lp_FF.lib, txdpd_lp.gds, txdpd_lp.spef,
+txdpd_lp_func.sdc, txdpd_lp_shift.sdc and txdpd_lp.odb, and checks that each differs from its
+signed-off view only in the name. A block cannot be renamed in place, so txdpd_lp.odb is read back from
+the renamed DEF with the technology and libraries of the signed-off database, and takes over its
+dont-touch marks, block properties, global connection rules and routing layers. The check writes both
+databases back as DEF and finds them the same but for the name. The route guides and the router's
+markers are not carried, because DEF has no place for them.
 
 ==================  =========================================================================
 View                Content
