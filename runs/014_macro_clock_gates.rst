@@ -177,7 +177,8 @@ the flops' internal power rose from 0.2 uW to 64 uW in all, while their clock pi
 Not run or not checked
 ----------------------
 
-The DRC deck drew 53 of the 264 windows in the default draw; the further draws are in
-drc_windows.rst. The macros' figures rest on their typical-only views and are estimates. The gate
+The DRC deck drew 53 of the 264 windows in the default draw. With seeds 2 to 25 on the same GDS the
+draws cover 194 windows, all passing, short of 200; drc_windows.rst lists the other 70. Release 1.3,
+the whole sign-off over five levels, was not run. The macros' figures rest on their typical-only views and are estimates. The gate
 proof holds for the cell's simulation model, which was not compared with its Liberty statetable by a
 tool.

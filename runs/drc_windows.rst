@@ -269,26 +269,51 @@ Low-power level txdpd_lp
 ------------------------
 
 The low-power level's die divides into 264 windows (22 x 12 of 9.892 x 9.248 um), and the deck draws
-53 a run. Its default draw is that of run 013's full sign-off, and seeds 2 to 7 ran on the same GDS
-in run 013's clean clone (GDS md5 f0e04302..., DEF md5 c9f91c25...), three at a time at two cores
-each, beside other runs of the project, and their union was taken with ``make drc-windows-lp``:
+53 a run. The draws below were made on the layout of run 014, the level with the SRAM wrappers'
+clock gates, in its clean clone (GDS md5 2e1af2ba..., DEF md5 3a4d4ef3...). The default draw is that
+of the full sign-off, and seeds 2 to 25 ran on the same GDS, two to five at a time at three cores
+each, with the run's own checks and a CI run beside the first ones. Their union was taken with
+``make drc-windows-lp``:
 
 ==============  =======  ======  =============  ===========  =====
 Draw            Verdict  Judged  Stock markers  New windows  Union
 ==============  =======  ======  =============  ===========  =====
-default         OPEN     0       139,535        53           53
-2               PARTIAL  0       144,182        34           87
-3               PARTIAL  0       139,630        26           113
-4               PARTIAL  0       142,414        18           131
-5               PARTIAL  0       140,620        12           143
-6               PARTIAL  0       140,190        6            149
-7               PARTIAL  0       142,128        5            154
+default         PASS     0       141,036        53           53
+2               PARTIAL  0       145,298        32           85
+3               PARTIAL  0       145,119        27           112
+4               PARTIAL  0       144,032        19           131
+5               PARTIAL  0       143,904        11           142
+6               PARTIAL  0       142,839        8            150
+7               PARTIAL  0       143,550        7            157
+8               PARTIAL  0       142,477        3            160
+9               PARTIAL  0       149,155        3            163
+10              PARTIAL  0       142,502        2            165
+11              PARTIAL  0       143,828        1            166
+12              PARTIAL  0       141,249        4            170
+13              PARTIAL  0       147,577        2            172
+14              PARTIAL  0       137,799        3            175
+15              PARTIAL  0       141,111        1            176
+16              PARTIAL  0       145,096        3            179
+17              PARTIAL  0       146,867        1            180
+18              PARTIAL  0       145,785        1            181
+19              PARTIAL  0       144,285        3            184
+20              PARTIAL  0       147,765        2            186
+21              PARTIAL  0       148,181        2            188
+22              PARTIAL  0       143,699        1            189
+23              PARTIAL  0       138,376        3            192
+24              PARTIAL  0       141,427        1            193
+25              PARTIAL  0       147,087        1            194
 ==============  =======  ======  =============  ===========  =====
 
-The default draw's verdict is OPEN because of the power goal, and its drc check passed. The 7 draws
-cover 154 of the 264 windows, and every one passed with no judged marker. These 110 windows were not
-drawn, mostly over the capture macros in the south-west (rows 0 to 4), along the north edge and in
-the east columns::
+Every draw passed with no judged marker. The 25 draws cover 194 of the 264 windows, short of 200;
+seeds 26 to 30 were stopped unfinished and are not counted. The run 013 draws were made on an
+earlier layout and no longer count. These 70 windows were not drawn, numbered by rows from the
+south-west (index = 22 x row + column)::
 
-    2-4, 6, 10-13, 16-29, 31-34, 38-44, 46-53, 55-56, 62-67, 69-74, 78, 83-92, 105-108, 131-132,
-    148, 153-154, 156, 176-177, 197-199, 209, 218-222, 229, 237-244, 247, 249-252, 255-263
+    4, 11-12, 18, 21-23, 25-29, 32, 34, 40-44, 46-48, 50-56, 62-67, 69-70, 73, 75, 86-91, 105-107,
+    153-154, 176-177, 197-198, 218-219, 221, 231, 240-241, 243-244, 250-251, 258-263
+
+48 of them lie in the south rows 0 to 4: over the capture macros and the western covariance column
+(columns 0 to 12) and in the south-east corner (columns 17 to 21). 13 lie on the west and east edge
+columns of rows 6 to 11, 8 along the north edge (row 11, columns 8 and 9 and 16 to 21), and one in
+the middle of row 10 (column 11).

@@ -42,7 +42,7 @@ commit 6060004 (runs/README.rst lists the runs). Slacks are in ps at SS (setup) 
 | Update length of interval | within the interval | 109 of 122 | 109 of 122 | 109 of 122 | 184 of 256 | 109 of 122 | bench, workload |
 | Cells | about 50,000 | 52,511 placed | 52,607 | 52,607 | 62,450 | 50,751 | sign-off |
 | Cells moved after freeze | at most 2% | - | 0 | 0 | - | - | sign-off, frozen |
-| DRC and router violations | none | 0 in 200 of 276 windows | 0 in 207 of 276 | 0 in 189 of 276 | 0 in 229 of 312 | 0 in 157 of 264 | sign-off, runs/drc_windows.rst |
+| DRC and router violations | none | 0 in 200 of 276 windows | 0 in 207 of 276 | 0 in 189 of 276 | 0 in 229 of 312 | 0 in 194 of 264 | sign-off, runs/drc_windows.rst |
 
 Power and IR figures rest on the SRAMs' typical-only views and are estimates. The power figure counts
 each macro's Liberty power plus the specification's 16.4 mW for the macros. The Liberty power is
@@ -58,7 +58,7 @@ and 8.8 mW on txdpd_lp, whose SRAM wrappers gate each macro's clock with its chi
 Open points, with their detail in runs/ and doc/:
 
 - Release 1.3, a `make signoff` over all five levels on one clean clone and `make release`, has not been run; txdpd_lp has passed on its own (run 014).
-- The DRC deck has drawn only part of each die's windows: base 200 of 276, ECO 207, metal 189, derivative 229 of 312, txdpd_lp 157 of 264 (runs/drc_windows.rst).
+- The DRC deck has drawn only part of each die's windows: base 200 of 276, ECO 207, metal 189, derivative 229 of 312, txdpd_lp 194 of 264, short of the 200 asked for (runs/drc_windows.rst).
 - txdpd_lp's clock skew is 74.5 ps against the 80 ps limit, up from 43.8 ps in run 013; the cause is only partly traced (runs/014).
 - The final netlists' match to the RTL rests partly on random cycles (sign-off rtl check); the synthesized and late-change netlists are proved in full.
 - Sign-off counts the mutant survivors that are proved unobservable (doc/design_review.rst); the est_seq proof starts from one reset cycle.
