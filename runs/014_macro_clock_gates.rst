@@ -134,7 +134,9 @@ lanes' latest registers sit on branches without a macro gate, so this explains o
 rise, and the rest was not traced.
 
 ``bash .ci/run`` on a clean clone of commit 6060004 with an empty HOME passed 22 of 22 in 25 min 21
-s, with this run's own checks, three DRC draws and the level's pictures beside it.
+s, with this run's own checks, three DRC draws and the level's pictures beside it. On commit 3a1257e,
+whose later changes are documents and records only, it passed 22 of 22 in 17 min 58 s with nothing
+else running.
 
 Power
 -----

@@ -78,8 +78,7 @@ mutants and coverage of every level, synthesis and the layout flow through globa
 floorplan check, equivalence of the placed netlist and the early sign-off for the base, the
 derivative and txdpd_lp, the early sign-off of the ECO and metal revisions, the unit benches, the
 survivor proofs and the proofs of txdpd_lp's macro clock gates. It ends with `N passed, M failed`.
-On commit 6060004 it passed 22 of 22 in 25 min 21 s, with the low-power level's own checks, three
-DRC draws and its pictures running beside it (runs/014). It has not been timed alone since.
+On commit 3a1257e, with nothing else running, it passed 22 of 22 in 17 min 58 s (runs/014).
 
 `make signoff` rebuilds every level from a clean checkout to GDS, proves each netlist, runs the
 sign-off command and the own checks on each, and records the figures in runs/signoff.csv; `LEVELS=`
