@@ -52,7 +52,7 @@ name = "status_*"
 modes = ["func"]
 output_ns = [0.0, 0.420]
 
-# other ports take the tightest budgets (tx_in_tready among them)
+# ports that the specification gives no budget (tx_in_tready, and rst_n and the scan pins in func mode) take TX in's input and the status output budget
 [[timing.port]]
 name = "*"
 modes = ["func"]
