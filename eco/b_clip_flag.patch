@@ -8,10 +8,11 @@
    output reg  [31:0] status_data,
    output reg         status_valid,
    output reg         status_last
-@@ -266,8 +267,19 @@
+@@ -283,7 +284,18 @@
      end
    end
  
+-  wire [15:0] status_word = {2'b00, sticky, 1'b0, hold, fresh_b, fresh_a, last_set, est_owns, est_busy, capture_busy};
 +  // sticky clip flag, bit 15, cleared by a read like the other sticky bits
 +  reg clip_flag;
 +
@@ -23,8 +24,6 @@
 +    end
 +  end
 +
-   wire hold = loop_state == LOOP_HOLD;
--  wire [15:0] status_word = {2'b00, sticky, 1'b0, hold, fresh_b, fresh_a, last_set, est_owns, est_busy, capture_busy};
 +  wire [15:0] status_word = {clip_flag, 1'b0, sticky, 1'b0, hold, fresh_b, fresh_a, last_set, est_owns, est_busy, capture_busy};
  
    // readback requests: {capture, address or first word, set, memory, count}

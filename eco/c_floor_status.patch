@@ -62,16 +62,15 @@
  
    localparam [2:0] LOOP_OFF = 3'd0;
    localparam [2:0] LOOP_SETTLE = 3'd1;
-@@ -278,8 +281,12 @@
+@@ -295,7 +298,11 @@
      end
    end
  
+-  wire [15:0] status_word = {clip_flag, 1'b0, sticky, 1'b0, hold, fresh_b, fresh_a, last_set, est_owns, est_busy, capture_busy};
 +  // FLOOR, live. The held d has no reset, so FLOOR reads 0 until an update interval has been
 +  // measured since reset.
 +  wire floor_status = est_below_floor & (est_update_interval != 16'd0);
 +
-   wire hold = loop_state == LOOP_HOLD;
--  wire [15:0] status_word = {clip_flag, 1'b0, sticky, 1'b0, hold, fresh_b, fresh_a, last_set, est_owns, est_busy, capture_busy};
 +  wire [15:0] status_word = {clip_flag, 1'b0, sticky, floor_status, hold, fresh_b, fresh_a, last_set, est_owns, est_busy, capture_busy};
  
    // readback requests: {capture, address or first word, set, memory, count}

@@ -156,14 +156,15 @@ module regs #(
   reg        fresh_a;
   reg        fresh_b;
   reg        swapped_in_capture;
+  reg        hold;
 
   wire any_swap = firmware_swap | est_swap;
   wire in_progress = capture_busy | est_busy;
   wire abort = firmware_accepted & in_progress;
   wire last_fresh = last_set ? fresh_b : fresh_a;
   wire manual = write_ctrl & ~command_data[0];
-  wire manual_capture = manual & command_data[1] & ~in_progress;
-  wire manual_estimate = manual & command_data[2] & ~est_busy;
+  wire manual_capture = manual & command_data[1] & ~in_progress & ~hold;
+  wire manual_estimate = manual & command_data[2] & ~est_busy & ~hold;
   wire loop_capture = (loop_state == LOOP_SETTLE) & (settle_count == 16'd0) & ~in_progress & ~firmware_accepted & ~any_swap;
   wire loop_estimate = (loop_state == LOOP_CAPTURE) & capture_done & ~firmware_accepted;
   wire capture_completed = capture_done & ~firmware_accepted;
@@ -181,7 +182,7 @@ module regs #(
       settle_count <= 16'd0;
     end else if (~loop_enable) begin
       loop_state <= LOOP_OFF;
-    end else if (shadow_request & ~est_owns) begin
+    end else if (firmware_write) begin
       loop_state <= LOOP_HOLD;
     end else if (any_swap) begin
       loop_state <= LOOP_SETTLE;
@@ -189,8 +190,12 @@ module regs #(
     end else begin
       case (loop_state)
         LOOP_OFF: begin
-          loop_state <= LOOP_SETTLE;
-          settle_count <= settle;
+          if (hold) begin
+            loop_state <= LOOP_HOLD;
+          end else begin
+            loop_state <= LOOP_SETTLE;
+            settle_count <= settle;
+          end
         end
         LOOP_SETTLE: begin
           if (loop_capture) begin
@@ -206,6 +211,18 @@ module regs #(
         end
         default: ;
       endcase
+    end
+  end
+
+  // HOLD lasts from an accepted shadow write to firmware's swap, whatever LOOP does, so that manual
+  // requests and the loop never run on a set that firmware has not swapped in.
+  always @(posedge clk) begin
+    if (reset) begin
+      hold <= 1'b0;
+    end else if (firmware_swap) begin
+      hold <= 1'b0;
+    end else if (firmware_write) begin
+      hold <= 1'b1;
     end
   end
 
@@ -266,7 +283,6 @@ module regs #(
     end
   end
 
-  wire hold = loop_state == LOOP_HOLD;
   wire [15:0] status_word = {2'b00, sticky, 1'b0, hold, fresh_b, fresh_a, last_set, est_owns, est_busy, capture_busy};
 
   // readback requests: {capture, address or first word, set, memory, count}
