@@ -290,6 +290,7 @@ class Txdpd:
         self.capture = None
         self.block_open = False
         self.sticky = 0
+        self.hold = False
         self.stim = []
         self.outputs = []
         self.loopback_values = []
@@ -404,7 +405,7 @@ class Txdpd:
     # register file
 
     def _status_value(self):
-        value = 0
+        value = self.hold << 6
         if self.capture is not None:
             value |= 1
         value |= self.last_set << 3
@@ -453,6 +454,8 @@ class Txdpd:
             if value & 2 and value & 4:
                 raise ModelError('CAPTURE with ESTIMATE in one write is not modelled')
             self.regs[REG_CTRL] = value & 1
+            if self.hold:
+                return
             if value & 6 and self.settling:
                 raise ModelError('CAPTURE or ESTIMATE before the capture is known to be complete')
             if value & 2 and self.capture is None:
@@ -470,6 +473,7 @@ class Txdpd:
         elif address == REG_SWAP:
             self._abort()
             self._swap(True)
+            self.hold = False
         elif address == REG_LAMBDA_SHIFT:
             self.regs[address] = min(max(value, 8), 12)
         elif address == REG_STEP:
@@ -482,6 +486,7 @@ class Txdpd:
             self.regs[address] = value & 0xFFFF
         elif REG_COEF <= address < REG_COEF + 2 * self.N:
             self._abort()
+            self.hold = True
             i, part = divmod(address - REG_COEF, 2)
             coefficient = list(self.shadow[i])
             coefficient[part] = to_signed(value, 16)

@@ -56,6 +56,7 @@ mkdir -p build/ci
 only=${SIGNOFF_ONLY:-lock,design,bench,mutants,coverage}
 
 step model python3 model/test_model.py
+step model-hold python3 model/test_hold.py
 step eco-source make eco-source
 step metal-source make metal-source
 step m3-source make m3-source
