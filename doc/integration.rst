@@ -94,16 +94,16 @@ core           217.08 x 108.54 um     231.660 x 115.830 um   213.300 x 106.650 u
 Clocking
 --------
 
-clk enters at the middle of the north edge. The block's clock tree has an insertion delay of about
-200 to 270 ps at SS (runs/ gives the figure of the current layout), and the port budgets count from
-the mean arrival of the clock at the port registers. The CFR and DAC-interface neighbors launch and
-capture on the same clock spine with no retiming FIFO, so the chip's spine must deliver clk to this
-block's pin with the same latency, within the skew that the neighbors' budgets allow. The derivative
-has a clock tree of its own on its larger die, held to the same limits of 350 ps insertion delay and
-80 ps skew; runs 010 and 011 measured 253.0 ps and 29.8 ps at SS. txdpd_lp's tree also passes
-through the 101 gates that synthesis inferred, and each of its 22 macro clock pins is driven by an
-ICGx8DC_ASAP7_75t_L of its own wrapper, opened by the macro's chip enable. Run 014 measured
-302.3 ps of insertion and 74.5 ps of skew at SS.
+clk enters at the middle of the north edge. At SS the clock tree's insertion delay is 265.3 ps in the
+base, the ECO and the metal revision and 253.0 ps in txdpd_m3 (run 011), and 302.3 ps in txdpd_lp
+(run 014). The port budgets count from the mean arrival of the clock at the port registers. The CFR
+and DAC-interface neighbors launch and capture on the same clock spine with no retiming FIFO, so the
+chip's spine must deliver clk to this block's pin with the same latency, within the skew that the
+neighbors' budgets allow. Every level is held to 350 ps of insertion delay and 80 ps of skew. The
+derivative has a clock tree of its own on its larger die, with 29.8 ps of skew at SS in run 011.
+txdpd_lp's tree also passes through the 101 gates that synthesis inferred, and each of its 22 macro
+clock pins is driven by an ICGx8DC_ASAP7_75t_L of its own wrapper, opened by the macro's chip enable.
+Run 014 measured 74.5 ps of skew on it at SS.
 
 =============  =========  ========  ==================================================
 Interface      Edge       Budget    Meaning

@@ -58,6 +58,13 @@ Unused bits are ignored. Any other opcode, and a capture read of memory 3, is dr
 sticky bit CMD_ERR. Register writes take effect in the order of the stream, and a write followed by a
 read of the same register returns the new value.
 
+A command word accepted at edge k acts on the state after edge k+1 and takes effect at edge k+2. A
+register write lands at edge k+2 and a coefficient write or a swap at edge k+5, and a sticky bit that
+the command sets is set at edge k+2. A readback request joins the queue at edge k+3, or is dropped
+there and sets RB_OVF. Every register word carries its register as it stood in the cycle before the
+word is on status_data. From an idle engine, a register word is on status_data from edge k+5 and the
+first word of a capture read from edge k+8 when its memory is free.
+
 TX out
 ------
 
@@ -80,20 +87,24 @@ The status stream has no ready. A register read returns one word with status_las
     status_data = { address[7:0], 8'h00, value[15:0] }
 
 A capture read returns the requested count of 32-bit words of the chosen memory, from the first word
-on, wrapping from 255 to 0, with status_last on the last one. Words of one packet may have gaps
-(status_valid low) where the capture or the estimator uses the same memory in that cycle. Packets come
-in the order of their requests and never interleave.
+on, wrapping from 255 to 0, with status_last on the last one. Each capture word holds one sample, I in
+bits 15:0 and Q in bits 31:16, and a q word holds q12 << 4 on each rail. Words of one packet may have
+gaps (status_valid low) where the capture or the estimator uses the same memory in that cycle. Packets
+come in the order of their requests and never interleave.
 
-The readback engine queues four requests besides the one it is serving. A request that finds the queue
-full is dropped and sets the sticky bit RB_OVF. Two requests close together are therefore answered one
-after the other, the second packet starting at the earliest in the cycle after the first one's last
-word. A register is read when its word is put on the stream, not when the request arrives.
+The readback engine queues four requests besides the one it is serving. The packet being served leaves
+the engine at the edge that puts its last word on status_data, so a request that joins the queue at
+that edge finds room. A request that finds the queue full is dropped and sets the sticky bit RB_OVF.
+Two requests close together are therefore answered one after the other, the second packet starting at
+the earliest in the cycle after the first one's last word. A register is read when its word is put on
+the stream, not when the request arrives.
 
 Register map
 ------------
 
-Registers are 16 bits. Reads of an unused address return 0, and writes to it or to a read-only register
-are ignored.
+Registers are 16 bits. Bits outside a register's fields read 0, and writing them has no effect, except
+that LAMBDA_SHIFT clamps its whole data word (a write of 0x0019 gives 12). Reads of an unused address or
+of SWAP return 0, and writes to an unused address or to a read-only register are ignored.
 
 =======  ============  ====  ========  ===========================================================
 Address  Name          Acc.  Reset     Function
@@ -110,8 +121,10 @@ Address  Name          Acc.  Reset     Function
 0x09     GLB_RE        RW    0x4000    loop gain g_lb, real part, Q2.14 (1.0)
 0x0A     GLB_IM        RW    0x0000    loop gain g_lb, imaginary part
 0x0B     BLOCKS        RO    0         blocks completed (swaps made by the estimator), wraps
-0x0C     UPD_INTERVAL  RO    0         cycles between the starts of the last two updates
-0x0D     UPD_CYCLES    RO    0         longest update of the last block, start to last write
+0x0C     UPD_INTERVAL  RO    0         cycles between the starts of the last two updates of one
+                                       block
+0x0D     UPD_CYCLES    RO    0         longest update so far in the latest block, start to its
+                                       latest covariance write, cleared when a block starts
 0x40+2i  COEF_RE(i)    RW    note      shadow coefficient i, real part, Q2.14
 0x41+2i  COEF_IM(i)    RW    0         shadow coefficient i, imaginary part
 =======  ============  ====  ========  ===========================================================
@@ -165,7 +178,7 @@ cycle of the read sets the bit again after the clear, so it is never lost.
 
 CLIP (ECO revision). A sample clips when its filter sum leaves -32768 to +32767 on either rail, so a
 sum of exactly +32767 or -32768 is no clip, and bubbles and command slots never set the bit. A clip
-counts in the cycle its sample is in the saturator, one cycle before the sample is on tx_out_data, and
+counts in the cycle its sample is in the saturator, two cycles before the sample is on tx_out_data, and
 a STATUS read counts in the cycle before its word is on status_data. A sample that leaves on TX out one
 cycle after a STATUS word therefore clipped in the cycle of that read: the word returns the old flag,
 and the next read returns CLIP set. Reset clears the bit. In the base revision it always reads 0.
@@ -196,8 +209,9 @@ Manual capture and estimation
 -----------------------------
 
 With LOOP clear, a write of CTRL with bit 1 set starts a capture into the set after the last one
-captured (A after reset). Its first sample is the first sample accepted after the command word. A
-CAPTURE request during a capture or a block is ignored. A write with bit 2 set starts a block on the
+captured (A after reset). Its first sample is the first sample accepted after the command word, and it
+completes at the edge after the one that takes its 256th f. A CAPTURE request during a capture or a
+block, and an ESTIMATE request during a block, is ignored. A write with bit 2 set starts a block on the
 last captured set if that set is fresh, otherwise it sets STALE and does nothing. A block ends with
 the correction and a swap, which make both sets stale. ESTIMATING clears only after that swap has
 been made. The first M-1 samples of a set only fill the taps, so a block makes 255 updates at M = 2
@@ -229,6 +243,9 @@ LAMBDA_SHIFT, STEP, DELTA, GLB written during  used from the next block on
 a block
 LB_DELAY written during a capture              used from the next capture on
 =============================================  =========================================================
+
+In manual mode, with edge A accepting ESTIMATE, OWNED is set from edge A + 31124, the last covariance
+write of the last update, to edge A + 31140, where ESTIMATING clears (A + 65002 to A + 65022 at M = 3).
 
 Scan
 ----

@@ -142,9 +142,10 @@ bubbles before and during a capture do not shift the pairs. Firmware measures th
 LB_DELAY.
 
 Capture. A capture writes x(n) and q(n) of 256 consecutive input samples into the target set, and
-f(n) of the same samples as they arrive. It completes when the 256th f has been written. The set is then
-fresh. Every swap, from firmware or from the estimator, makes both sets stale, and a stale set is never
-estimated.
+f(n) of the same samples as they arrive. A capture clears FRESH of its set when it starts. It completes
+when the 256th f has been written, and the set is then fresh, unless a swap was made during the
+capture. Every swap, from firmware or from the estimator, makes both sets stale, and a stale set is
+never estimated.
 
 Estimation of a block. The estimator takes LAMBDA_SHIFT (L), STEP (s), DELTA and g_lb when the block
 starts, clears w, and writes DELTA*I into the covariance copy that the first update reads. It then makes
@@ -192,14 +193,27 @@ Loop control. With CTRL.LOOP set, the block runs the loop by itself: it waits SE
 into the set after the last one captured, estimates that set, adds the correction, swaps, and starts
 again with the settle delay. A capture is therefore armed only after the swap that applied the previous
 estimate, and a set taken under older coefficients is never estimated. Firmware can also run the steps
-one by one with the CAPTURE and ESTIMATE requests of CTRL while LOOP is clear (interface.rst).
+one by one with the CAPTURE and ESTIMATE requests of CTRL while LOOP is clear (interface.rst). The
+estimator's swap puts on air a set that computes every sample accepted from some edge S on, and the
+next capture starts with the first sample accepted at or after edge S + SETTLE + 3. After a firmware
+SWAP accepted at edge k, whose set computes every sample accepted after it, the next capture starts
+with the first sample accepted at or after edge k + SETTLE + 1.
 
-Ownership of the shadow bank. From the estimator's last update until its swap, the estimator owns the
-shadow bank and the swap. A firmware shadow write or swap request in that window is dropped and sets
-the sticky bit FW_DROP. Outside the window, the first firmware shadow write or swap request aborts any
-capture or block in progress (sticky bit ABORTED when one was in progress), and the loop holds until
-firmware's swap. After that swap it waits the settle delay and arms a fresh capture. A firmware set
-therefore goes on air whole, and only corrections measured under it are added to it.
+Setting and clearing LOOP. When LOOP is cleared by a CTRL write accepted at edge k, the loop starts
+nothing after edge k+3, and a capture or block that it has started runs to its end. When LOOP is set
+during a manual capture or block, that capture or block runs to its end, and the loop does not
+estimate a manual capture. Its settle delay counts from the LOOP write, or from the swap that ends a
+manual block, and its first capture waits for the manual capture to complete.
+
+Ownership of the shadow bank. From the last covariance write of the estimator's last update until its
+swap, the estimator owns the shadow bank and the swap. A firmware shadow write or swap request in that
+window is dropped and sets the sticky bit FW_DROP. Outside the window, the first firmware shadow write
+or swap request aborts any capture or block in progress (sticky bit ABORTED when one was in progress).
+From an accepted shadow write until firmware's accepted swap or a reset, HOLD is set, and in either
+mode the loop holds and CAPTURE and ESTIMATE requests are ignored. After that swap the loop waits the
+settle delay and arms a fresh capture. A firmware set therefore goes on air whole when firmware reads
+FW_DROP clear before its SWAP, or else writes the set again, and only corrections measured under it
+are added to it.
 
 Covariance banks and schedule
 -----------------------------

@@ -80,9 +80,22 @@ derivative and txdpd_lp, the early sign-off of the ECO and metal revisions, the 
 survivor proofs and the proofs of txdpd_lp's macro clock gates. It ends with `N passed, M failed`.
 On commit 3a1257e, with nothing else running, it passed 22 of 22 in 17 min 58 s (runs/014).
 
-`make signoff` rebuilds every level from a clean checkout to GDS, proves each netlist, runs the
-sign-off command and the own checks on each, and records the figures in runs/signoff.csv; `LEVELS=`
-narrows it, for example `make signoff LEVELS=txdpd_lp`. `make release` applies the release bars.
+`make signoff` rebuilds every level from a clean checkout to GDS, runs the sign-off command and the
+own checks on each, and records the figures in runs/signoff.csv. `LEVELS=` narrows it, for example
+`make signoff LEVELS=txdpd_lp`. The sign-off command's equiv and rtl checks run on every level in
+every sign-off run. The project's own equivalence proofs, each of a netlist against its level's RTL,
+run as follows:
+
+| Level | Netlist proved | Target | Run by |
+|---|---|---|---|
+| Base | synthesized | `make equiv-synth` | only when asked for |
+| Base | after global placement and scan stitching | `make equiv-place` | CI |
+| ECO revision | after each change, against the RTL with the changes up to it | `make eco-equiv` | `make signoff` |
+| Metal revision | final | `make metal-equiv` | `make signoff` |
+| txdpd_m3 | after global placement and scan stitching | `make m3-equiv-place` | CI |
+| txdpd_lp | synthesized, and placed (after global placement in CI) | `make lp-equiv` | CI and `make signoff` |
+
+`make release` applies the release bars.
 `make handoff`, `eco-handoff`, `metal-handoff`, `m3-handoff` and `lp-handoff` write each level's
 hand-off views (doc/integration.rst).
 
