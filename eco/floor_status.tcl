@@ -67,14 +67,18 @@ set not_clear [net_named eco_clip_address_not_clear_net]
 set status_select_n [net_named eco_clip_status_select_n_net]
 set no_capture_word [register_q_n {^u_regs\.word_valid\[2\]}]
 
-# Address bit 1, true: an inverted copy of the register's QN
+# Address bit 1, true: an inverted copy of the register's QN, or else a spare inverter on the QN
+# or one of its copies
 set address_1 "NULL"
+set address_1_n "NULL"
 dict for {name entry} [eco_copies [dict create 1 [register_q_n {^u_regs\.current_address\[1\]}]]] {
   lassign $entry bit inverted
   set net [net_named $name]
-  if {!$inverted && [within_layers $net]} { set address_1 $net; break }
+  if {![within_layers $net]} { continue }
+  if {!$inverted && $address_1 eq "NULL"} { set address_1 $net }
+  if {$inverted && $address_1_n eq "NULL"} { set address_1_n $net }
 }
-if {$address_1 eq "NULL"} { error "no true copy of address bit 1 within $metal_layers" }
+if {$address_1 eq "NULL" && $address_1_n eq "NULL"} { error "no copy of address bit 1 within $metal_layers" }
 
 # UPD_INTERVAL, QN of each of its 16 bits
 set interval [eco_registers {^u_est\.u_est_seq\.upd_interval\[[0-9]+\]}]
@@ -141,7 +145,12 @@ proc gate {name function operands {loads {}}} {
 }
 
 # REV = 1 in CAP bits 7:4: bit 4 is set where a register word reads address 0x00.
-gate cap_address nor2 [list $not_clear $address_1]
+if {$address_1 eq "NULL"} {
+  gate address_1 inv [list $address_1_n]
+  gate cap_address nor2 [list $not_clear address_1]
+} else {
+  gate cap_address nor2 [list $not_clear $address_1]
+}
 gate rev_n aoi21 [list $old_4 cap_address $no_capture_word]
 gate rev inv {rev_n} [list [$status_4 findITerm D]]
 
