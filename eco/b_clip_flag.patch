@@ -8,7 +8,7 @@
    output reg  [31:0] status_data,
    output reg         status_valid,
    output reg         status_last
-@@ -283,7 +284,18 @@
+@@ -281,7 +282,18 @@
      end
    end
  

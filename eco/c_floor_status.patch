@@ -62,7 +62,7 @@
  
    localparam [2:0] LOOP_OFF = 3'd0;
    localparam [2:0] LOOP_SETTLE = 3'd1;
-@@ -295,7 +298,11 @@
+@@ -293,7 +296,11 @@
      end
    end
  

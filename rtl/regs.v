@@ -163,8 +163,11 @@ module regs #(
   wire abort = firmware_accepted & in_progress;
   wire last_fresh = last_set ? fresh_b : fresh_a;
   wire manual = write_ctrl & ~command_data[0];
-  wire manual_capture = manual & command_data[1] & ~in_progress & ~hold;
-  wire manual_estimate = manual & command_data[2] & ~est_busy & ~hold;
+  wire manual_capture = manual & command_data[1] & ~hold & ~in_progress;
+  wire manual_estimate = manual & command_data[2] & ~hold & ~est_busy;
+  // While HOLD is set the loop control runs as with LOOP clear, and firmware's swap both clears HOLD
+  // and restarts the loop with the settle delay.
+  wire loop_run = loop_enable & ~(hold & ~firmware_swap);
   wire loop_capture = (loop_state == LOOP_SETTLE) & (settle_count == 16'd0) & ~in_progress & ~firmware_accepted & ~any_swap;
   wire loop_estimate = (loop_state == LOOP_CAPTURE) & capture_done & ~firmware_accepted;
   wire capture_completed = capture_done & ~firmware_accepted;
@@ -180,9 +183,9 @@ module regs #(
     if (reset) begin
       loop_state <= LOOP_OFF;
       settle_count <= 16'd0;
-    end else if (~loop_enable) begin
+    end else if (~loop_run) begin
       loop_state <= LOOP_OFF;
-    end else if (firmware_write) begin
+    end else if (shadow_request & ~est_owns) begin
       loop_state <= LOOP_HOLD;
     end else if (any_swap) begin
       loop_state <= LOOP_SETTLE;
@@ -190,12 +193,8 @@ module regs #(
     end else begin
       case (loop_state)
         LOOP_OFF: begin
-          if (hold) begin
-            loop_state <= LOOP_HOLD;
-          end else begin
-            loop_state <= LOOP_SETTLE;
-            settle_count <= settle;
-          end
+          loop_state <= LOOP_SETTLE;
+          settle_count <= settle;
         end
         LOOP_SETTLE: begin
           if (loop_capture) begin
@@ -214,8 +213,7 @@ module regs #(
     end
   end
 
-  // HOLD lasts from an accepted shadow write to firmware's swap, whatever LOOP does, so that manual
-  // requests and the loop never run on a set that firmware has not swapped in.
+  // HOLD lasts from an accepted shadow write to firmware's swap, whatever LOOP does
   always @(posedge clk) begin
     if (reset) begin
       hold <= 1'b0;
