@@ -373,3 +373,37 @@ unit-est:
 	M=2 BUILD=$(UNIT_DIR)/est sh tests/unit/est/run.sh
 
 CLEAN_DIRS += $(UNIT_DIR)
+
+# HOLD bench
+# The bench of the HOLD rule runs on each level's RTL in the sign-off command, beside the locked
+# bench. Its bad case is the base RTL with HOLD kept in the loop state alone, as it was before.
+HOLD_DIR := $(BUILD)/hold
+
+HOLD_LEVELS := base eco metal m3 lp
+HOLD_RTL.base := rtl
+HOLD_RTL.eco := $(ECO_DIR)/src/rtl
+HOLD_RTL.metal := $(METAL_DIR)/src/rtl
+HOLD_RTL.m3 := $(M3_DIR)/src/rtl
+HOLD_RTL.lp := $(LP_DIR)/src/rtl
+HOLD_SOURCE.eco := eco-source
+HOLD_SOURCE.metal := metal-source
+HOLD_SOURCE.m3 := m3-source
+HOLD_SOURCE.lp := lp-source
+HOLD_DEFINES.m3 := HOLD_DUT=txdpd_m3
+
+.PHONY: hold-bench hold-bench-bad $(addprefix hold-bench-,$(HOLD_LEVELS))
+
+hold-bench: $(addprefix hold-bench-,$(HOLD_LEVELS))
+
+$(addprefix hold-bench-,$(HOLD_LEVELS)): hold-bench-%:
+	$(if $(HOLD_SOURCE.$*),$(MAKE) $(HOLD_SOURCE.$*))
+	bash tests/hold/run.sh $(HOLD_RTL.$*) $(HOLD_DIR)/$* $(HOLD_DEFINES.$*)
+
+hold-bench-bad:
+	rm -rf $(HOLD_DIR)/bad
+	mkdir -p $(HOLD_DIR)/bad
+	cp -r rtl $(HOLD_DIR)/bad/
+	patch -s -p1 -d $(HOLD_DIR)/bad < tests/cases/hold_bad/unmended.patch
+	$(call must_fail,bash tests/hold/run.sh $(HOLD_DIR)/bad/rtl $(HOLD_DIR)/bad/build,$(HOLD_DIR)/bad/check.txt,^FAIL test=manual.*shadow write with LOOP clear)
+
+CLEAN_DIRS += $(HOLD_DIR)

@@ -61,6 +61,7 @@ step eco-source make eco-source
 step metal-source make metal-source
 step m3-source make m3-source
 step m3-cases make m3-cases-check
+step lp-source make lp-source
 
 # Function checks of the three revisions (bench, mutants, coverage), side by side with the flow below
 background function verdict build/ci/function.log signoff run signoff/txdpd.toml --only "$only"
@@ -68,6 +69,9 @@ background eco-function verdict build/ci/eco_function.log signoff run signoff/tx
 background metal-function verdict build/ci/metal_function.log signoff run signoff/txdpd_metal.toml --only "$only"
 background m3-function verdict build/ci/m3_function.log signoff run signoff/txdpd_m3.toml --only "$only"
 background lp-function verdict build/ci/lp_function.log signoff run signoff/txdpd_lp.toml --only "$only"
+
+# HOLD bench on the RTL of every level, and its bad case
+background hold-bench make hold-bench hold-bench-bad
 
 # The derivative's synthesis, flow through global placement with its own checks, the outline's bad case,
 # the proof of its placed netlist and its early sign-off, beside the base's flow
@@ -142,6 +146,7 @@ step m3-signoff-function collect m3-function
 step lp-flow collect lp-flow
 step lp-signoff-function collect lp-function
 step unit-and-proofs collect unit-and-proofs
+step hold-bench collect hold-bench
 
 for name in "${failures[@]}"; do
   echo "failed: $name"

@@ -15,6 +15,12 @@ sdc = ["constraints/txdpd_func.sdc"]
 name = "shift"
 sdc = ["constraints/txdpd_shift.sdc"]
 
+# HOLD from a shadow write to firmware's swap, in both modes
+[[extra_bench]]
+top = "hold_tb"
+files = ["tb/hold_tb.sv"]
+plusargs = ["+test=manual", "+test=loop"]
+
 [[macro]]
 name = "fakeram7_64x28"
 model = ["rtl/macros/fakeram7_64x28.v"]
