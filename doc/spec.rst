@@ -397,9 +397,12 @@ They read 0 in the base and the ECO revision, whose testbenches compare the whol
 RTL freeze
 ----------
 
-The RTL was frozen at commit 15be429, after the first whole sign-off of the layout. The base revision's
-RTL stays as it is from then on, and the late changes come as ECOs on its routed database. The outline is fixed with the freeze: the core is 217.08 x 108.54 um (4,020 sites by 402
-rows, 23,562 um2), placed 2.16 um inside a die of 221.40 x 112.86 um (24,987 um2).
+The RTL was frozen at commit 15be429, after the first whole sign-off of the layout, and the late
+changes come as ECOs on the base's routed database. One fault was mended in the frozen RTL since, the
+HOLD register of the loop control (Ownership of the shadow bank), and every level is laid out again
+with it. The outline is fixed with the freeze, and flow/settings.tcl gives it: the core is 217.08 x
+108.54 um (4,020 sites by 402 rows, 23,562 um2), placed 2.16 um inside a die of 221.40 x 112.86 um
+(24,987 um2).
 
 Derivative at M = 3
 -------------------
@@ -459,9 +462,9 @@ Scan. Synthesis gives 8,371 registers and the placement adds none. Every registe
 first stage is scanned, so the 16 chains hold 8,370 flops, 523 or 524 each in the placement of run 010
 (build/m3/pnr/scan_chains.txt).
 
-Outline. flow/floorplan.tcl derives the outline from the derivative's netlist before its first
-placement, in the steps of the base's derivation (Floorplan), and the floorplan check holds it from then
-on. Since its first full pass (run 010) the outline below is fixed for the derivative: its limits hold
+Outline. The outline below was derived from the derivative's netlist before its first placement, in
+the steps of the base's derivation (Floorplan). Since its first full pass (run 010) it is fixed:
+flow/settings.tcl gives it as 4,290 sites by 429 rows, the floorplan check holds it, its limits hold
 die_area_um2 between 28,345 and 28,360 um2, and a change of outline is a change of the specification.
 
 ================================  ======================  ======================

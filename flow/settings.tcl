@@ -40,9 +40,10 @@ set macro_halo 1.0
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set tap_limit 30
-# The low-power layout's outline is fixed in sites and rows, as its first full pass derived it; the
-# other layouts derive theirs from the netlist.
-set fixed_core [expr {$layout_level eq "txdpd_lp" ? {3950 395} : {}}]
+# Each layout's outline is fixed in sites and rows, as its netlist derived it then: the base's at RTL
+# freeze, the derivative's and the low-power level's at their first full pass.
+set fixed_cores {txdpd {4020 402} txdpd_m3 {4290 429} txdpd_lp {3950 395}}
+set fixed_core [expr {[dict exists $fixed_cores $layout_level] ? [dict get $fixed_cores $layout_level] : {}}]
 # The lane channel between the covariance columns takes this share of the core width for each unit
 # share of the cell area in the two lanes and the register files (0.18 of the width at M = 2).
 set lane_channel_ratio 0.344
