@@ -71,6 +71,22 @@ $(EQUIV_DIR)/synth/verdict.txt: $(EQUIV_DIR)/synth.sha256
 $(EQUIV_DIR)/place/verdict.txt: $(EQUIV_DIR)/place.sha256
 	$(call equiv_run,$(EQUIV_DIR)/place,$(PLACED_NETLIST),scan_out,{scan_en: 0})
 
+# Mended base
+# Synthesis of the mended copy gives the netlist that the base's sign-off compares with and the hints
+# of the proof of the HOLD change on the routed base.
+$(HOLD_DIR)/synth/inputs.sha256: $(HOLD_DIR)/src/patched FORCE
+	$(call checksum,$(HOLD_DIR)/src/rtl/*.v $(SDC_FUNC) tools/synth.tcl)
+
+$(HOLD_DIR)/synth/txdpd.v: $(HOLD_DIR)/synth/inputs.sha256
+	mkdir -p $(@D)
+	rm -rf $(@D)/stages
+	$(SYNTH) tools/synth.tcl $(@D) $(SDC_FUNC) $(THREADS) $(HOLD_DIR)/src/rtl/*.v > $(@D)/synth.log 2>&1 \
+	    || { tail -n 30 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-6]|PROOF-001' $(@D)/synth.log > $(@D)/summary.txt
+
+$(HOLD_DIR)/equiv/verdict.txt: $(HOLD_DIR)/pnr/7_1_hold.v $(HOLD_DIR)/synth/txdpd.v
+	$(call equiv_run,$(HOLD_DIR)/equiv,$<,scan_out,{scan_en: 0},$(HOLD_DIR)/src/rtl/*.v,$(HOLD_DIR)/synth)
+
 # ECO revision
 # Synthesis of the patched copy gives the netlist that the ECO revision's sign-off compares with, and
 # each ECO netlist is proved against the RTL with the changes made so far.
@@ -156,7 +172,19 @@ $(LP_DIR)/synth/cells_by_unit.txt: $(LP_DIR)/synth/txdpd.v tools/cells_by_unit.t
 	tclsh tools/cells_by_unit.tcl $< $(LIBS_SS) $(LIBS_MACRO) > $@.new
 	mv $@.new $@
 
-$(LP_DIR)/equiv/synth/verdict.txt: $(LP_DIR)/synth/txdpd.v
+# The layout's netlist is the frozen RTL's synthesis with HOLD added (lp/lp.mk), proved against the
+# level's own RTL with the hints of that RTL's synthesis.
+$(LP_DIR)/frozen/synth/inputs.sha256: $(LP_DIR)/frozen/src/patched FORCE
+	$(call checksum,$(LP_DIR)/frozen/src/rtl/*.v $(SDC_FUNC) tools/synth.tcl tools/tools.mk)
+
+$(LP_DIR)/frozen/synth/txdpd.v: $(LP_DIR)/frozen/synth/inputs.sha256
+	mkdir -p $(@D)
+	rm -rf $(@D)/stages $(@D)/hints
+	$(LP_SYNTH_ENV) $(SYNTH) tools/synth.tcl $(@D) $(SDC_FUNC) $(THREADS) $(LP_DIR)/frozen/src/rtl/*.v > $(@D)/synth.log 2>&1 \
+	    || { tail -n 30 $(@D)/synth.log; exit 1; }
+	grep -E 'FLOW-04[0-6]|PROOF-001|SEQ-011' $(@D)/synth.log > $(@D)/summary.txt
+
+$(LP_DIR)/equiv/synth/verdict.txt: $(LP_DIR)/hold/txdpd.v $(LP_DIR)/synth/txdpd.v
 	$(call equiv_run,$(LP_DIR)/equiv/synth,$<,,,$(LP_DIR)/src/rtl/*.v,$(LP_DIR)/synth)
 
 LP_PLACED_NETLIST ?= $(LP_DIR)/pnr/2_place.v
