@@ -12,6 +12,7 @@ export DESIGN_TOP
 export LAYOUT_LEVEL
 
 SYNTH_DIR := $(BUILD)/synth
+HOLD_DIR := $(BUILD)/hold
 ECO_DIR := $(BUILD)/eco
 METAL_DIR := $(BUILD)/metal
 M3_DIR := $(BUILD)/m3
@@ -147,19 +148,20 @@ $(eval $(call handoff_views,$(PNR_DIR)))
 # layout and their bad cases. The figures are recorded in runs/signoff.csv. LEVELS names the levels to
 # build and sign off, for example LEVELS=txdpd_m3.
 LEVELS ?= txdpd txdpd_eco txdpd_metal txdpd_m3 txdpd_lp
-LEVEL_BUILD.txdpd := synth place cts route final gds handoff
+LEVEL_BUILD.txdpd := synth place cts route final gds handoff hold-source $(HOLD_DIR)/synth/txdpd.v hold-layout hold-handoff \
+    hold-equiv
 LEVEL_BUILD.txdpd_eco := $(LEVEL_BUILD.txdpd) eco-source $(ECO_DIR)/synth/txdpd.v eco-layout eco-handoff eco-equiv
 LEVEL_BUILD.txdpd_metal := $(LEVEL_BUILD.txdpd_eco) metal-source $(METAL_DIR)/synth/txdpd.v metal-layout metal-handoff \
     metal-equiv
 LEVEL_BUILD.txdpd_m3 := m3-source m3-layout m3-handoff
 LEVEL_BUILD.txdpd_lp := metal-source lp-source lp-layout lp-handoff lp-equiv
-LEVEL_OWN.txdpd := signoff-own scan-enable-report unit-fwd unit-est
-LEVEL_OWN.txdpd_eco := eco-signoff-own eco-paths
-LEVEL_OWN.txdpd_metal := metal-signoff-own metal-paths
+LEVEL_OWN.txdpd := signoff-own hold-signoff-own hold-bench-base hold-bench-bad scan-enable-report unit-fwd unit-est
+LEVEL_OWN.txdpd_eco := eco-signoff-own eco-paths hold-bench-eco
+LEVEL_OWN.txdpd_metal := metal-signoff-own metal-paths hold-bench-metal
 LEVEL_OWN.txdpd_m3 := m3-signoff-own m3-outline-bad m3-tree-paths m3-cases-check m3-unit-fwd m3-unit-est \
-    m3-unit-bad m3-mutant-proof m3-mutant-taps-proof m3-column-proof m3-mutant-column-proof
+    m3-unit-bad m3-mutant-proof m3-mutant-taps-proof m3-column-proof m3-mutant-column-proof hold-bench-m3
 LEVEL_OWN.txdpd_lp := lp-signoff-own lp-outline-bad lp-power-split lp-handoff-check lp-handoff-bad lp-proofs lp-proofs-bad \
-    lp-tree-trial lp-tree-trial-bad
+    lp-tree-trial lp-tree-trial-bad hold-bench-lp
 
 .PHONY: signoff signoff-own
 signoff: $(foreach level,$(LEVELS),$(LEVEL_BUILD.$(level)))
@@ -190,24 +192,46 @@ doc-image: $(BUILD)/pnr/6_final.def flow/final_image.tcl
 	    openroad -no_init -exit flow/final_image.tcl > $(BUILD)/pnr/doc_image.log 2>&1 \
 	    || { tail -n 20 $(BUILD)/pnr/doc_image.log; exit 1; }
 
+# Mended base sources
+# The frozen RTL, bench, model and cases are copied under build/hold and the HOLD register is added
+# there. Every level's RTL starts from this copy; the frozen RTL builds the base's routed database,
+# on which eco/hold.tcl makes the same change.
+ECO_COPIED := rtl tb model tests design.json
+
+.PHONY: hold-source
+hold-source: $(HOLD_DIR)/src/patched
+
+$(HOLD_DIR)/src.sha256: FORCE
+	$(call checksum,eco/hold.patch $(shell find $(filter-out design.json,$(ECO_COPIED)) -type f | sort) design.json)
+
+$(HOLD_DIR)/src/patched: $(HOLD_DIR)/src.sha256
+	rm -rf $(HOLD_DIR)/src
+	mkdir -p $(HOLD_DIR)/src
+	cp -r $(ECO_COPIED) $(HOLD_DIR)/src/
+	patch -s -p1 -d $(HOLD_DIR)/src < eco/hold.patch
+	touch $@
+
+CLEAN_DIRS += $(HOLD_DIR)
+
+include eco/hold.mk
+
 # ECO revision sources
-# The frozen RTL, bench, model and cases are copied under build/eco and patched there, in the order
-# of the late changes. src_a holds the RTL with the first change alone, for its own proof.
+# The mended base sources are copied under build/eco and patched there, in the order of the late
+# changes. src_a holds the RTL with the first change alone, for its own proof.
 ECO_PATCHES_RTL := eco/a_denominator_floor.patch eco/b_clip_flag.patch
 ECO_PATCHES_TEST := $(wildcard eco/tests.patch)
-ECO_COPIED := rtl tb model tests design.json
 
 .PHONY: eco-source
 eco-source: $(ECO_DIR)/src/patched
 
-$(ECO_DIR)/src.sha256: FORCE
-	$(call checksum,$(ECO_PATCHES_RTL) $(ECO_PATCHES_TEST) $(shell find $(filter-out design.json,$(ECO_COPIED)) -type f | sort) design.json)
+$(ECO_DIR)/src.sha256: $(HOLD_DIR)/src.sha256 FORCE
+	$(call checksum,$(HOLD_DIR)/src.sha256 $(ECO_PATCHES_RTL) $(ECO_PATCHES_TEST))
 
-$(ECO_DIR)/src/patched: $(ECO_DIR)/src.sha256
+$(ECO_DIR)/src/patched: $(ECO_DIR)/src.sha256 $(HOLD_DIR)/src/patched
 	rm -rf $(ECO_DIR)/src $(ECO_DIR)/src_a
 	mkdir -p $(ECO_DIR)/src $(ECO_DIR)/src_a
-	cp -r $(ECO_COPIED) $(ECO_DIR)/src/
-	cp -r rtl $(ECO_DIR)/src_a/
+	cp -r $(addprefix $(HOLD_DIR)/src/,$(ECO_COPIED)) $(ECO_DIR)/src/
+	cp -r $(HOLD_DIR)/src/rtl $(ECO_DIR)/src_a/
 	patch -s -p1 -d $(ECO_DIR)/src_a < eco/a_denominator_floor.patch
 	for patch in $(ECO_PATCHES_RTL) $(ECO_PATCHES_TEST); do patch -s -p1 -d $(ECO_DIR)/src < $$patch || exit 1; done
 	touch $@
@@ -376,15 +400,15 @@ CLEAN_DIRS += $(UNIT_DIR)
 
 # HOLD bench
 # The bench of the HOLD rule runs on each level's RTL in the sign-off command, beside the locked
-# bench. Its bad case is the base RTL with HOLD kept in the loop state alone, as it was before.
-HOLD_DIR := $(BUILD)/hold
-
+# bench. Its bad case is the frozen RTL, which keeps HOLD in the loop state alone.
+HOLD_BENCH_DIR := $(BUILD)/hold_bench
 HOLD_LEVELS := base eco metal m3 lp
-HOLD_RTL.base := rtl
+HOLD_RTL.base := $(HOLD_DIR)/src/rtl
 HOLD_RTL.eco := $(ECO_DIR)/src/rtl
 HOLD_RTL.metal := $(METAL_DIR)/src/rtl
 HOLD_RTL.m3 := $(M3_DIR)/src/rtl
 HOLD_RTL.lp := $(LP_DIR)/src/rtl
+HOLD_SOURCE.base := hold-source
 HOLD_SOURCE.eco := eco-source
 HOLD_SOURCE.metal := metal-source
 HOLD_SOURCE.m3 := m3-source
@@ -396,14 +420,10 @@ HOLD_DEFINES.m3 := HOLD_DUT=txdpd_m3
 hold-bench: $(addprefix hold-bench-,$(HOLD_LEVELS))
 
 $(addprefix hold-bench-,$(HOLD_LEVELS)): hold-bench-%:
-	$(if $(HOLD_SOURCE.$*),$(MAKE) $(HOLD_SOURCE.$*))
-	bash tests/hold/run.sh $(HOLD_RTL.$*) $(HOLD_DIR)/$* $(HOLD_DEFINES.$*)
+	$(MAKE) $(HOLD_SOURCE.$*)
+	bash tests/hold/run.sh $(HOLD_RTL.$*) $(HOLD_BENCH_DIR)/$* $(HOLD_DEFINES.$*)
 
 hold-bench-bad:
-	rm -rf $(HOLD_DIR)/bad
-	mkdir -p $(HOLD_DIR)/bad
-	cp -r rtl $(HOLD_DIR)/bad/
-	patch -s -p1 -d $(HOLD_DIR)/bad < tests/cases/hold_bad/unmended.patch
-	$(call must_fail,bash tests/hold/run.sh $(HOLD_DIR)/bad/rtl $(HOLD_DIR)/bad/build,$(HOLD_DIR)/bad/check.txt,^FAIL test=manual.*shadow write with LOOP clear)
+	$(call must_fail,bash tests/hold/run.sh rtl $(HOLD_BENCH_DIR)/frozen,$(HOLD_BENCH_DIR)/frozen.txt,^FAIL test=manual.*shadow write with LOOP clear)
 
-CLEAN_DIRS += $(HOLD_DIR)
+CLEAN_DIRS += $(HOLD_BENCH_DIR)

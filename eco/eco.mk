@@ -1,4 +1,4 @@
-# ECO revision: both late changes on the routed base, then routing, fill, final views and GDS.
+# ECO revision: both late changes on the mended routed base, then routing, fill, final views and GDS.
 # Each stage saves its database, and its stamp holds the stamp of the stage before it, down to the base.
 
 ECO_PNR := $(ECO_DIR)/pnr
@@ -15,11 +15,11 @@ eco-equiv: $(ECO_DIR)/equiv/floor/verdict.txt $(ECO_DIR)/equiv/clip/verdict.txt
 eco-handoff: $(call HANDOFF_VIEWS,$(ECO_PNR))
 
 # ECO a, denominator floor
-$(ECO_PNR)/7_1_floor.sha256: $(PNR_DIR)/6_final.sha256 FORCE
-	$(call pnr_checksum,eco/denominator_floor.tcl $(ECO_COMMON) $(PNR_DIR)/6_final.sha256)
+$(ECO_PNR)/7_1_floor.sha256: $(HOLD_PNR)/6_final.sha256 FORCE
+	$(call pnr_checksum,eco/denominator_floor.tcl $(ECO_COMMON) $(HOLD_PNR)/6_final.sha256)
 
-$(ECO_PNR)/7_1_floor.odb $(ECO_PNR)/7_1_floor.v &: $(ECO_PNR)/7_1_floor.sha256 | $(PNR_DIR)/6_final.odb
-	$(call layout_stage,$(ECO_PNR),eco/denominator_floor.tcl,7_1_floor,ECO_START=$(PNR_DIR)/6_final.odb ECO_OUT=$(ECO_PNR)/7_1_floor.odb)
+$(ECO_PNR)/7_1_floor.odb $(ECO_PNR)/7_1_floor.v &: $(ECO_PNR)/7_1_floor.sha256 | $(HOLD_PNR)/6_final.odb
+	$(call layout_stage,$(ECO_PNR),eco/denominator_floor.tcl,7_1_floor,ECO_START=$(HOLD_PNR)/6_final.odb ECO_OUT=$(ECO_PNR)/7_1_floor.odb)
 
 # ECO b, sticky clip flag, which also lengthens one scan chain
 $(ECO_PNR)/7_2_clip.sha256: $(ECO_PNR)/7_1_floor.sha256 FORCE
@@ -27,7 +27,7 @@ $(ECO_PNR)/7_2_clip.sha256: $(ECO_PNR)/7_1_floor.sha256 FORCE
 
 $(ECO_PNR)/7_2_clip.odb $(ECO_PNR)/7_2_clip.v $(ECO_PNR)/scan_chains.txt &: $(ECO_PNR)/7_2_clip.sha256 | $(ECO_PNR)/7_1_floor.odb
 	$(call layout_stage,$(ECO_PNR),eco/clip_flag.tcl,7_2_clip,ECO_START=$(ECO_PNR)/7_1_floor.odb ECO_OUT=$(ECO_PNR)/7_2_clip.odb \
-	    ECO_CHAINS_IN=$(PNR_DIR)/scan_chains.txt ECO_CHAINS_OUT=$(ECO_PNR)/scan_chains.txt)
+	    ECO_CHAINS_IN=$(HOLD_PNR)/scan_chains.txt ECO_CHAINS_OUT=$(ECO_PNR)/scan_chains.txt)
 
 # Routing of the touched nets and fill
 $(ECO_PNR)/7_3_route.sha256: $(ECO_PNR)/7_2_clip.sha256 FORCE

@@ -57,6 +57,7 @@ only=${SIGNOFF_ONLY:-lock,design,bench,mutants,coverage}
 
 step model python3 model/test_model.py
 step model-hold python3 model/test_hold.py
+step hold-source make hold-source
 step eco-source make eco-source
 step metal-source make metal-source
 step m3-source make m3-source

@@ -1,11 +1,11 @@
-# txdpd base revision
+# txdpd base revision, with the HOLD register added to the frozen base's routed layout
 include = "signoff/txdpd.limits.toml"
-design = "design.json"
+design = "designs/txdpd.json"
 
 [files]
-synth = "build/synth/txdpd.v"
-def = "build/pnr/6_final.def"
-gds = "build/pnr/6_final.gds"
+synth = "build/hold/synth/txdpd.v"
+def = "build/hold/pnr/6_final.def"
+gds = "build/hold/pnr/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -52,3 +52,22 @@ reason = "scan flops and chains are inserted after the floorplan; the RTL ties s
 what = "unread_input"
 names = ["tx_in_tlast"]
 reason = "TX in carries no frames, so tlast is accepted with every beat and has no use in the block"
+
+# The frozen base's routed layout is the start: its clock tree, pins, pin order and outline stay as
+# they are.
+[frozen]
+start = "build/pnr/6_final.def"
+keep = ["clock_tree", "pins", "pin_order", "outline"]
+except = ["u_regs.hold$_SDFFE_PP0P_"]
+reason = "HOLD is a new register, so it is a new sink on an existing clock leaf"
+
+# At most 2% of the frozen base's 52,533 placed cells and macros move (taps and fill not counted).
+[[goal]]
+figure = "cells_moved"
+max = 1050
+
+# HOLD takes 18 cells: the flop, its next-state gates, the gated LOOP, the two gated command bits and
+# the STATUS bit's decode and select.
+[[goal]]
+figure = "cells_added"
+max = 18

@@ -52,9 +52,10 @@ what = "unread_input"
 names = ["tx_in_tlast"]
 reason = "TX in carries no frames, so tlast is accepted with every beat and has no use in the block"
 
-# The routed base is the start: its clock tree, pins, pin order and outline stay as they are.
+# The mended base's routed layout is the start: its clock tree, pins, pin order and outline stay as
+# they are.
 [frozen]
-start = "build/pnr/6_final.def"
+start = "build/hold/pnr/6_final.def"
 keep = ["clock_tree", "pins", "pin_order", "outline"]
 except = ["u_regs.clip_flag$_SDFF_PP0_"]
 reason = "the sticky clip flag is a new register, so it is a new sink on an existing clock leaf"
