@@ -6,7 +6,7 @@
 # the margin.
 
 LP_PNR := $(LP_DIR)/pnr
-LP_NETLIST := $(LP_DIR)/synth/txdpd.v
+LP_NETLIST := $(LP_DIR)/hold/txdpd.v
 LP_MAKE = $(MAKE) --no-print-directory LAYOUT_LEVEL=txdpd_lp POWER_RECOVERY=1 PNR_DIR=$(LP_PNR) NETLIST=$(LP_NETLIST) \
     CHECK_NETLIST=$(LP_PNR)/6_final.v CHECK_CHAINS=$(LP_PNR)/scan_chains.txt
 
@@ -17,7 +17,23 @@ LP_MAKE = $(MAKE) --no-print-directory LAYOUT_LEVEL=txdpd_lp POWER_RECOVERY=1 PN
 lp-synth: $(LP_NETLIST) $(LP_DIR)/synth/cells_by_unit.txt
 	@cat $(LP_DIR)/synth/summary.txt $(LP_DIR)/synth/cells_by_unit.txt
 
-$(LP_NETLIST): | $(LP_DIR)/src/patched
+$(LP_DIR)/synth/txdpd.v: | $(LP_DIR)/src/patched
+
+# The layout is built from the netlist that the level froze at its sign-off, that of its RTL without
+# the HOLD register, with HOLD added by eco/hold.tcl. A synthesis of the mended RTL moves about 25 um2
+# of cells elsewhere in the netlist and takes the start utilization past the fixed outline's 45%.
+$(LP_DIR)/frozen/src/patched: $(LP_DIR)/src/patched lp/frozen.patch
+	rm -rf $(LP_DIR)/frozen/src
+	mkdir -p $(LP_DIR)/frozen/src
+	cp -r $(LP_DIR)/src/rtl $(LP_DIR)/frozen/src/
+	patch -s -p1 -d $(LP_DIR)/frozen/src < lp/frozen.patch
+	touch $@
+
+$(LP_DIR)/hold/txdpd.sha256: $(LP_DIR)/frozen/synth/txdpd.v FORCE
+	$(call pnr_checksum,eco/hold.tcl eco/common.tcl flow/settings.tcl $(LP_DIR)/frozen/synth/txdpd.v)
+
+$(LP_NETLIST): $(LP_DIR)/hold/txdpd.sha256
+	$(call layout_stage,$(LP_DIR)/hold,eco/hold.tcl,hold,LAYOUT_LEVEL=txdpd_lp ECO_NETLIST=$(LP_DIR)/frozen/synth/txdpd.v ECO_OUT=$@)
 
 # Stages
 lp-ci-place: lp-synth
