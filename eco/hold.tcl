@@ -133,9 +133,12 @@ foreach pin $loop_pins {
 }
 puts "loop control: [llength $loop_pins] pins of [dict size $loop_copies] copies of LOOP"
 
-# Manual requests: the pins that read command bit 1 into the capture start and bit 2 into the block
-# start, each with the bit gated by HOLD
-foreach {bit target name} {1 {^u_capture\.busy} capture 2 {^u_est\.u_est_seq\.state\[} estimate} {
+# Manual requests: the pins that read command bit 1 into what a capture start sets (the capture unit
+# and the fresh flags) and bit 2 into what a block start sets (the estimator and STALE), each with the
+# bit gated by HOLD
+set capture_targets {^u_capture\.busy|^u_regs\.(fresh_[ab]|swapped_in_capture)}
+set estimate_targets {^u_est\.u_est_seq\.state\[|^u_regs\.sticky\[3\]}
+foreach {bit target name} [list 1 $capture_targets capture 2 $estimate_targets estimate] {
   set copies [eco_copies [dict create $bit [register_n "^u_rx_decode\\.word_data\\\[$bit\\\]"]]]
   set pins {}
   dict for {net_name entry} $copies {
