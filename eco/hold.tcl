@@ -133,23 +133,56 @@ foreach pin $loop_pins {
 }
 puts "loop control: [llength $loop_pins] pins of [dict size $loop_copies] copies of LOOP"
 
-# Manual requests: the pins that read command bit 1 into what a capture start sets (the capture unit
-# and the fresh flags) and bit 2 into what a block start sets (the estimator and STALE), each with the
-# bit gated by HOLD
-set capture_targets {^u_capture\.busy|^u_regs\.(fresh_[ab]|swapped_in_capture)}
-set estimate_targets {^u_est\.u_est_seq\.state\[|^u_regs\.sticky\[3\]}
-foreach {bit target name} [list 1 $capture_targets capture 2 $estimate_targets estimate] {
-  set copies [eco_copies [dict create $bit [register_n "^u_rx_decode\\.word_data\\\[$bit\\\]"]]]
+# Manual requests: command bit 1 as it reaches the capture start and bit 2 as it reaches the block
+# start or STALE, gated by HOLD. The bit is also data for the register writes and samples, so from its
+# copies the search follows each gate whose output reaches a data register too, and gates the pins
+# beyond, where the request is apart. Every gate on the way must be unate, so that the polarity of
+# the net is known.
+set data_registers {^u_regs\.(delta|glb_re|glb_im|lambda_shift|lb_delay|settle|step|loop_enable|request_entry_stage|queue)|^u_(coef|basis|taps|filter|sat)\.}
+
+proc inverting {inst} {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(INV|NAND|NOR|AOI|OAI)} $master]} { return 1 }
+  if {[regexp {^(BUF|HB|AND|OR|AO|OA)} $master]} { return 0 }
+  error "[$inst getName] ($master) is not unate"
+}
+
+proc request_pins {bit target} {
+  set frontier {}
+  dict for {name entry} [eco_copies [dict create $bit [register_n "^u_rx_decode\\.word_data\\\[$bit\\\]"]]] {
+    lappend frontier [list [[eco_block] findNet $name] [lindex $entry 1]]
+  }
   set pins {}
-  dict for {net_name entry} $copies {
-    foreach iterm [[$block findNet $net_name] getITerms] {
+  set seen [dict create]
+  foreach item $frontier { dict set seen [[lindex $item 0] getName] 1 }
+  while {[llength $frontier] > 0} {
+    lassign [lindex $frontier 0] net inverted
+    set frontier [lrange $frontier 1 end]
+    foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} { continue }
       set inst [$iterm getInst]
-      if {[eco_is_register $inst] || [eco_is_repeater $inst]} { continue }
-      if {[lsearch -regexp [reached_registers $inst] $target] >= 0} { lappend pins [list $iterm [lindex $entry 1]] }
+      if {[eco_is_register $inst]} { continue }
+      set reached [reached_registers $inst]
+      if {[lsearch -regexp $reached $target] < 0} { continue }
+      set outside [lsearch -all -inline -regexp $reached $::data_registers]
+      if {[llength $outside] == 0 && ![eco_is_repeater $inst]} {
+        lappend pins [list $iterm $inverted]
+        puts "request pin [$inst getName]/[[$iterm getMTerm] getName] ([[$inst getMaster] getName]), [llength $reached] registers"
+      } else {
+        set output [eco_output_net $inst]
+        if {[dict exists $seen [$output getName]]} { continue }
+        dict set seen [$output getName] 1
+        lappend frontier [list $output [expr {$inverted ^ [inverting $inst]}]]
+      }
     }
   }
-  if {[llength $pins] == 0} { error "no pin reads command bit $bit into the $name start" }
+  return $pins
+}
+
+set requests {1 {^u_capture\.busy} capture 2 {^u_est\.u_est_seq\.state\[|^u_regs\.sticky\[3\]} estimate}
+foreach {bit target name} $requests {
+  set pins [request_pins $bit $target]
+  if {[llength $pins] == 0} { error "no pin takes command bit $bit into the $name request alone" }
   set count 0
   foreach item $pins {
     lassign $item pin inverted
@@ -166,7 +199,7 @@ foreach {bit target name} [list 1 $capture_targets capture 2 $estimate_targets e
     $pin disconnect
     $pin connect $gated
   }
-  puts "$name request: [llength $pins] pins read command bit $bit"
+  puts "$name request: [llength $pins] pins"
 }
 
 # STATUS bit 6: HOLD where a register word reads address 0x02, the word's bit otherwise

@@ -49,13 +49,14 @@ if {[catch {
   verdict core_grid $on_grid [format "%d sites by %d rows" [expr {[$core dx] / $site_width}] [expr {[$core dy] / $row_height}]]
 
   # Starting utilization, from the synthesized netlist with every
-  # DFFHQNx* counted as its scan twin, as the floorplan sizes it
+  # DFFHQNx* counted as its scan twin, as the floorplan sizes it. A cell's
+  # first pin may stand on its line, as the layout tools write a netlist.
   set cell_area 0.0
   set macro_area 0.0
   set unknown {}
   set netlist [open $netlist_file]
   while {[gets $netlist line] >= 0} {
-    if {![regexp {^\s*([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\($} $line -> master_name instance]} { continue }
+    if {![regexp {^\s*([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s*\(} $line -> master_name instance]} { continue }
     if {$master_name eq "module"} { continue }
     if {[regexp {^(DFFHQNx[0-9]+)(_ASAP7_75t_.*)$} $master_name -> flop suffix]} {
       set master_name "[dict get $scan_flop_map $flop]$suffix"
