@@ -88,8 +88,9 @@ $(HOLD_DIR)/equiv/verdict.txt: $(HOLD_DIR)/pnr/7_1_hold.v $(HOLD_DIR)/synth/txdp
 	$(call equiv_run,$(HOLD_DIR)/equiv,$<,scan_out,{scan_en: 0},$(HOLD_DIR)/src/rtl/*.v,$(HOLD_DIR)/synth)
 
 # ECO revision
-# Synthesis of the patched copy gives the netlist that the ECO revision's sign-off compares with, and
-# each ECO netlist is proved against the RTL with the changes made so far.
+# Synthesis of the patched copy gives the netlist that the ECO revision's sign-off compares with. The
+# floor's netlist is proved against the frozen RTL with the floor alone, and the netlist after the
+# clip flag and HOLD against the revision's RTL.
 $(ECO_DIR)/synth/inputs.sha256: $(ECO_DIR)/src/patched FORCE
 	$(call checksum,$(ECO_DIR)/src/rtl/*.v $(SDC_FUNC) tools/synth.tcl)
 
@@ -114,8 +115,8 @@ $(ECO_DIR)/synth_a/txdpd.v: $(ECO_DIR)/synth_a/inputs.sha256
 $(ECO_DIR)/equiv/floor/verdict.txt: $(ECO_DIR)/pnr/7_1_floor.v $(ECO_DIR)/synth_a/txdpd.v
 	$(call equiv_run,$(ECO_DIR)/equiv/floor,$<,scan_out,{scan_en: 0},$(ECO_DIR)/src_a/rtl/*.v,$(ECO_DIR)/synth_a)
 
-$(ECO_DIR)/equiv/clip/verdict.txt: $(ECO_DIR)/pnr/7_2_clip.v $(ECO_DIR)/synth/txdpd.v
-	$(call equiv_run,$(ECO_DIR)/equiv/clip,$<,scan_out,{scan_en: 0},$(ECO_DIR)/src/rtl/*.v,$(ECO_DIR)/synth)
+$(ECO_DIR)/equiv/hold/verdict.txt: $(ECO_DIR)/pnr/7_4_hold.v $(ECO_DIR)/synth/txdpd.v
+	$(call equiv_run,$(ECO_DIR)/equiv/hold,$<,scan_out,{scan_en: 0},$(ECO_DIR)/src/rtl/*.v,$(ECO_DIR)/synth)
 
 # Metal revision
 # The patched copy is synthesized only as the netlist that its sign-off compares with, and for the hints
