@@ -217,7 +217,8 @@ include eco/hold.mk
 
 # ECO revision sources
 # The mended base sources are copied under build/eco and patched there, in the order of the late
-# changes. src_a holds the RTL with the first change alone, for its own proof.
+# changes. src_a holds the frozen RTL with the first change alone, for the proof of that change on the
+# frozen routed base.
 ECO_PATCHES_RTL := eco/a_denominator_floor.patch eco/b_clip_flag.patch
 ECO_PATCHES_TEST := $(wildcard eco/tests.patch)
 
@@ -231,7 +232,7 @@ $(ECO_DIR)/src/patched: $(ECO_DIR)/src.sha256 $(HOLD_DIR)/src/patched
 	rm -rf $(ECO_DIR)/src $(ECO_DIR)/src_a
 	mkdir -p $(ECO_DIR)/src $(ECO_DIR)/src_a
 	cp -r $(addprefix $(HOLD_DIR)/src/,$(ECO_COPIED)) $(ECO_DIR)/src/
-	cp -r $(HOLD_DIR)/src/rtl $(ECO_DIR)/src_a/
+	cp -r rtl $(ECO_DIR)/src_a/
 	patch -s -p1 -d $(ECO_DIR)/src_a < eco/a_denominator_floor.patch
 	for patch in $(ECO_PATCHES_RTL) $(ECO_PATCHES_TEST); do patch -s -p1 -d $(ECO_DIR)/src < $$patch || exit 1; done
 	touch $@

@@ -1,33 +1,36 @@
-# ECO revision: both late changes on the mended routed base, then routing, fill, final views and GDS.
-# Each stage saves its database, and its stamp holds the stamp of the stage before it, down to the base.
+# ECO revision: both late changes on the frozen routed base, then routing and fill, then the HOLD
+# register and its routing, final views and GDS. The two changes route as in the released revision,
+# so the metal revision still finds the floor compare within its layers. Each stage saves its database,
+# and its stamp holds the stamp of the stage before it, down to the base.
 
 ECO_PNR := $(ECO_DIR)/pnr
 ECO_COMMON := eco/common.tcl $(PNR_LATE)
 ECO_RECORDS := $(ECO_PNR)/7_1_floor.odb.record $(ECO_PNR)/7_2_clip.odb.record
+ECO_HOLD_RECORDS := $(ECO_PNR)/7_4_hold.odb.record
 
 .PHONY: eco-layout eco-equiv eco-handoff eco-reports eco-scan-sim eco-xcheck eco-check-floorplan eco-signoff-own
 
 eco-layout: $(ECO_PNR)/6_final.gds
 
-eco-equiv: $(ECO_DIR)/equiv/floor/verdict.txt $(ECO_DIR)/equiv/clip/verdict.txt
+eco-equiv: $(ECO_DIR)/equiv/floor/verdict.txt $(ECO_DIR)/equiv/hold/verdict.txt
 	@cat $^
 
 eco-handoff: $(call HANDOFF_VIEWS,$(ECO_PNR))
 
 # ECO a, denominator floor
-$(ECO_PNR)/7_1_floor.sha256: $(HOLD_PNR)/6_final.sha256 FORCE
-	$(call pnr_checksum,eco/denominator_floor.tcl $(ECO_COMMON) $(HOLD_PNR)/6_final.sha256)
+$(ECO_PNR)/7_1_floor.sha256: $(PNR_DIR)/6_final.sha256 FORCE
+	$(call pnr_checksum,eco/denominator_floor.tcl $(ECO_COMMON) $(PNR_DIR)/6_final.sha256)
 
-$(ECO_PNR)/7_1_floor.odb $(ECO_PNR)/7_1_floor.v &: $(ECO_PNR)/7_1_floor.sha256 | $(HOLD_PNR)/6_final.odb
-	$(call layout_stage,$(ECO_PNR),eco/denominator_floor.tcl,7_1_floor,ECO_START=$(HOLD_PNR)/6_final.odb ECO_OUT=$(ECO_PNR)/7_1_floor.odb)
+$(ECO_PNR)/7_1_floor.odb $(ECO_PNR)/7_1_floor.v &: $(ECO_PNR)/7_1_floor.sha256 | $(PNR_DIR)/6_final.odb
+	$(call layout_stage,$(ECO_PNR),eco/denominator_floor.tcl,7_1_floor,ECO_START=$(PNR_DIR)/6_final.odb ECO_OUT=$(ECO_PNR)/7_1_floor.odb)
 
 # ECO b, sticky clip flag, which also lengthens one scan chain
 $(ECO_PNR)/7_2_clip.sha256: $(ECO_PNR)/7_1_floor.sha256 FORCE
 	$(call pnr_checksum,eco/clip_flag.tcl $(ECO_COMMON) $(ECO_PNR)/7_1_floor.sha256)
 
-$(ECO_PNR)/7_2_clip.odb $(ECO_PNR)/7_2_clip.v $(ECO_PNR)/scan_chains.txt &: $(ECO_PNR)/7_2_clip.sha256 | $(ECO_PNR)/7_1_floor.odb
+$(ECO_PNR)/7_2_clip.odb $(ECO_PNR)/7_2_clip.v $(ECO_PNR)/7_2_chains.txt &: $(ECO_PNR)/7_2_clip.sha256 | $(ECO_PNR)/7_1_floor.odb
 	$(call layout_stage,$(ECO_PNR),eco/clip_flag.tcl,7_2_clip,ECO_START=$(ECO_PNR)/7_1_floor.odb ECO_OUT=$(ECO_PNR)/7_2_clip.odb \
-	    ECO_CHAINS_IN=$(HOLD_PNR)/scan_chains.txt ECO_CHAINS_OUT=$(ECO_PNR)/scan_chains.txt)
+	    ECO_CHAINS_IN=$(PNR_DIR)/scan_chains.txt ECO_CHAINS_OUT=$(ECO_PNR)/7_2_chains.txt)
 
 # Routing of the touched nets and fill
 $(ECO_PNR)/7_3_route.sha256: $(ECO_PNR)/7_2_clip.sha256 FORCE
@@ -36,12 +39,26 @@ $(ECO_PNR)/7_3_route.sha256: $(ECO_PNR)/7_2_clip.sha256 FORCE
 $(ECO_PNR)/7_3_route.odb: $(ECO_PNR)/7_3_route.sha256 | $(ECO_PNR)/7_2_clip.odb
 	$(call layout_stage,$(ECO_PNR),eco/route.tcl,7_3_route,ECO_START=$(ECO_PNR)/7_2_clip.odb ECO_OUT=$@ ECO_RECORDS="$(ECO_RECORDS)")
 
-# Final views and GDS, by the base's own scripts
-$(ECO_PNR)/6_final.sha256: $(ECO_PNR)/7_3_route.sha256 FORCE
-	$(call pnr_checksum,flow/final.tcl $(PNR_LATE) $(ECO_PNR)/7_3_route.sha256)
+# HOLD register, which also lengthens one scan chain, and the routing of its nets
+$(ECO_PNR)/7_4_hold.sha256: $(ECO_PNR)/7_3_route.sha256 FORCE
+	$(call pnr_checksum,eco/hold.tcl $(ECO_COMMON) $(ECO_PNR)/7_3_route.sha256)
 
-$(ECO_PNR)/6_final.odb $(ECO_PNR)/6_final.def $(ECO_PNR)/6_final.v &: $(ECO_PNR)/6_final.sha256 | $(ECO_PNR)/7_3_route.odb
-	$(call layout_stage,$(ECO_PNR),flow/final.tcl,6_final,ROUTED_ODB=$(ECO_PNR)/7_3_route.odb)
+$(ECO_PNR)/7_4_hold.odb $(ECO_PNR)/7_4_hold.v $(ECO_PNR)/scan_chains.txt &: $(ECO_PNR)/7_4_hold.sha256 | $(ECO_PNR)/7_3_route.odb
+	$(call layout_stage,$(ECO_PNR),eco/hold.tcl,7_4_hold,ECO_START=$(ECO_PNR)/7_3_route.odb ECO_OUT=$(ECO_PNR)/7_4_hold.odb \
+	    ECO_CHAINS_IN=$(ECO_PNR)/7_2_chains.txt ECO_CHAINS_OUT=$(ECO_PNR)/scan_chains.txt)
+
+$(ECO_PNR)/7_5_route.sha256: $(ECO_PNR)/7_4_hold.sha256 FORCE
+	$(call pnr_checksum,eco/route.tcl $(PNR_LATE) $(ECO_PNR)/7_4_hold.sha256)
+
+$(ECO_PNR)/7_5_route.odb: $(ECO_PNR)/7_5_route.sha256 | $(ECO_PNR)/7_4_hold.odb
+	$(call layout_stage,$(ECO_PNR),eco/route.tcl,7_5_route,ECO_START=$(ECO_PNR)/7_4_hold.odb ECO_OUT=$@ ECO_RECORDS="$(ECO_HOLD_RECORDS)")
+
+# Final views and GDS, by the base's own scripts
+$(ECO_PNR)/6_final.sha256: $(ECO_PNR)/7_5_route.sha256 FORCE
+	$(call pnr_checksum,flow/final.tcl $(PNR_LATE) $(ECO_PNR)/7_5_route.sha256)
+
+$(ECO_PNR)/6_final.odb $(ECO_PNR)/6_final.def $(ECO_PNR)/6_final.v &: $(ECO_PNR)/6_final.sha256 | $(ECO_PNR)/7_5_route.odb
+	$(call layout_stage,$(ECO_PNR),flow/final.tcl,6_final,ROUTED_ODB=$(ECO_PNR)/7_5_route.odb)
 
 $(ECO_PNR)/6_gds.sha256: $(ECO_PNR)/6_final.sha256 FORCE
 	$(call pnr_checksum,flow/gds.py $(ECO_PNR)/6_final.sha256)

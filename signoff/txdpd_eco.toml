@@ -52,13 +52,12 @@ what = "unread_input"
 names = ["tx_in_tlast"]
 reason = "TX in carries no frames, so tlast is accepted with every beat and has no use in the block"
 
-# The mended base's routed layout is the start: its clock tree, pins, pin order and outline stay as
-# they are.
+# The routed base is the start: its clock tree, pins, pin order and outline stay as they are.
 [frozen]
-start = "build/hold/pnr/6_final.def"
+start = "build/pnr/6_final.def"
 keep = ["clock_tree", "pins", "pin_order", "outline"]
-except = ["u_regs.clip_flag$_SDFF_PP0_"]
-reason = "the sticky clip flag is a new register, so it is a new sink on an existing clock leaf"
+except = ["u_regs.clip_flag$_SDFF_PP0_", "u_regs.hold$_SDFFE_PP0P_"]
+reason = "the sticky clip flag and HOLD are new registers, so each is a new sink on an existing clock leaf"
 
 # At most 2% of the base's 52,533 placed cells and macros move (taps and fill not counted).
 [[goal]]
@@ -66,8 +65,8 @@ figure = "cells_moved"
 max = 1050
 
 # The floor takes at most 78 cells (a gate for each bit of d in each polarity that the first stage
-# reads, eight for the compare and its select, six select buffers) and the flag 18 (the flop and
-# 17 gates).
+# reads, eight for the compare and its select, six select buffers), the flag 18 (the flop and 17
+# gates) and HOLD 18 (the flop and 17 gates).
 [[goal]]
 figure = "cells_added"
-max = 96
+max = 114
