@@ -397,12 +397,42 @@ They read 0 in the base and the ECO revision, whose testbenches compare the whol
 RTL freeze
 ----------
 
-The RTL was frozen at commit 15be429, after the first whole sign-off of the layout, and the late
-changes come as ECOs on the base's routed database. One fault was mended in the frozen RTL since, the
-HOLD register of the loop control (Ownership of the shadow bank), and every level is laid out again
-with it. The outline is fixed with the freeze, and flow/settings.tcl gives it: the core is 217.08 x
+The RTL was frozen at commit 15be429, after the first whole sign-off of the layout. rtl/ keeps it as
+it is, and every change since comes as a patch that make applies to a copy, with an ECO on the routed
+database. The outline is fixed with the freeze, and flow/settings.tcl gives it: the core is 217.08 x
 108.54 um (4,020 sites by 402 rows, 23,562 um2), placed 2.16 um inside a die of 221.40 x 112.86 um
 (24,987 um2).
+
+The first change mends a fault of the frozen RTL: HOLD is a register of its own (Ownership of the
+shadow bank), and while it is set the loop control runs as with LOOP clear and the manual CAPTURE and
+ESTIMATE requests are ignored. eco/hold.patch adds it to the copy in build/hold/src, from which every
+level's sources start, and eco/hold.tcl makes the same change on a routed database. On the frozen
+base it adds one scan flop and 17 gates:
+
+==================================  ===============================================================
+Part                                Cells
+==================================  ===============================================================
+HOLD register                       SDFHx1, on an existing clock leaf and scan chain, and an
+                                    inverter for its true output
+set and clear                       the D nets of the coefficient register's first write and swap
+                                    stages, which carry both requests cleared by reset; two
+                                    inverters, a NAND2 and an AND3 with a copy of reset
+LOOP as the loop control reads it   two NOR2 and an inverter, into the pins of the loop-state and
+                                    settle registers' cone that read LOOP
+CAPTURE and ESTIMATE requests       an AND2 on the command bit of each decode gate
+STATUS bit 6                        an AO22 at the status register's D, with the address decode of
+                                    a register word at 0x02 (six gates)
+==================================  ===============================================================
+
+The pins that the script moves are found by their registers, not by name. LOOP's pins are those of
+the loop-state and settle registers' cone that read a copy of LOOP. A command bit is also data for the
+register writes, so the search follows each gate whose output also reaches a configuration register
+or the forward path and takes the first pins beyond, where the request goes on alone. The base's
+sign-off runs on this layout. The ECO revision makes the floor and the clip flag on the frozen base,
+as released, and then HOLD on the result, so the metal revision finds its signals on the layers that
+it may change. txdpd_lp takes the same script on its frozen netlist before its layout (Low-power
+implementation), and the derivative is a layout of the mended RTL. Each netlist that the script
+writes is proved equal to its level's RTL.
 
 Derivative at M = 3
 -------------------
@@ -701,6 +731,15 @@ starting utilization              44.95%
 At run 013 the starting utilization was 44.80%. The 22 macro gates add 15.4 um2 (0.700 um2 each),
 and synthesis of the new RTL gave 18 um2 more of other cells, so the figure is now 44.95%, inside the
 floorplan check's band of 44.5% to 45.0%. The band leaves 11 um2 for further growth of the netlist.
+
+The level's netlist is frozen with that layout. A synthesis of the mended RTL, with the HOLD register
+(RTL freeze), gave 6,728.5 um2 after the scan swap and 45.01%, because the register moved synthesis's
+choices through the whole netlist. The layout is therefore built from the synthesis of the level's
+RTL without HOLD (lp/frozen.patch takes it out of a copy), with HOLD added by eco/hold.tcl before the
+floorplan. The script takes the clock gate that synthesis inferred for the settle counter into the
+loop control's cone, because its enable reads LOOP, and puts the register on the loop control's
+clock. This netlist decodes STALE apart from the block start, so the script gates three request
+pins and adds 19 cells. lp-equiv-synth proves the netlist against the level's own RTL.
 The macros, pins and regions are placed by the base's scripts on this outline. The level keeps no
 ECO rooms, since its RTL already has the late changes, and it spreads the 32 spare groups as the base
 does.
