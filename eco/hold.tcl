@@ -4,23 +4,13 @@
 # from the D inputs of the first write and swap stages of the coefficient register, which carry them
 # already cleared by reset. The loop control's pins that read LOOP move to LOOP gated by HOLD, the
 # manual CAPTURE and ESTIMATE decodes read their command bit gated by HOLD, and STATUS bit 6 takes
-# the flop where a register word reads address 0x02. On a netlist before layout (ECO_NETLIST) the
-# flop goes on the loop control's clock, and the flow places it and stitches it into a chain.
+# the flop where a register word reads address 0x02.
 source flow/settings.tcl
+source flow/corners.tcl
 source eco/common.tcl
-set netlist_only [info exists ::env(ECO_NETLIST)]
-if {$netlist_only} {
-  read_lef $tech_lef
-  foreach lef $cell_lefs { read_lef $lef }
-  foreach lib $slow_libs { read_liberty $lib }
-  read_verilog $::env(ECO_NETLIST)
-  link_design $design
-} else {
-  source flow/corners.tcl
-  load_corners $::env(ECO_START)
-  source flow/timing.tcl
-  read_constraints_behind_tree
-}
+load_corners $::env(ECO_START)
+source flow/timing.tcl
+read_constraints_behind_tree
 set block [ord::get_db_block]
 
 proc register_n {pattern} { return [[[lindex [dict values [eco_registers $pattern]] 0] findITerm QN] getNet] }
@@ -102,18 +92,44 @@ foreach pattern {{^u_regs\.loop_state\[[0-9]\]} {^u_regs\.settle_count\[[0-9]+\]
 # joins the cone. The gate must clock none but these registers.
 set targets {}
 set gates [dict create]
+# The gate is found up the register's clock through the tree's buffers.
+proc clock_gate_of {register} {
+  set driver [eco_driver [[$register findITerm CLK] getNet]]
+  while {$driver ne "NULL" && [eco_is_repeater [$driver getInst]]} {
+    set driver [eco_driver [[[$driver getInst] findITerm A] getNet]]
+  }
+  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} { return "NULL" }
+  return [$driver getInst]
+}
+
+proc clocked_registers {gate} {
+  set found {}
+  set queue [list [eco_output_net $gate]]
+  while {[llength $queue] > 0} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} { continue }
+      set inst [$load getInst]
+      if {[eco_is_repeater $inst]} {
+        lappend queue [eco_output_net $inst]
+      } else {
+        lappend found [$inst getName]
+      }
+    }
+  }
+  return $found
+}
+
 foreach inst $loop_registers {
   lappend targets [$inst findITerm D]
-  set driver [eco_driver [[$inst findITerm CLK] getNet]]
-  if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} { continue }
-  dict set gates [[$driver getInst] getName] [$driver getInst]
+  set gate [clock_gate_of $inst]
+  if {$gate ne "NULL"} { dict set gates [$gate getName] $gate }
 }
 set loop_names [lmap inst $loop_registers {$inst getName}]
 dict for {name gate} $gates {
-  foreach load [[eco_output_net $gate] getITerms] {
-    if {[$load isInputSignal] && [[$load getInst] getName] ni $loop_names} {
-      error "clock gate $name also clocks [[$load getInst] getName]"
-    }
+  foreach clocked [clocked_registers $gate] {
+    if {$clocked ni $loop_names} { error "clock gate $name also clocks $clocked" }
   }
   lappend targets [$gate findITerm ENA]
 }
@@ -225,15 +241,6 @@ set status_next [eco_net eco_hold_status_next]
 [$status_bit findITerm D] disconnect
 [$status_bit findITerm D] connect $status_next
 eco_gate AO22x1_ASAP7_75t_R eco_hold_status_next [list A1 $status_d A2 $select_n B1 $hold B2 $select Y $status_next]
-
-if {$netlist_only} {
-  set clock [[[dict get [eco_registers {^u_regs\.loop_state\[0\]}] 0] findITerm CLK] getNet]
-  eco_gate DFFHQNx1_ASAP7_75t_L $hold_name [list D $next QN $hold_n CLK $clock]
-  puts "HOLD on clock net [$clock getName]"
-  puts "HOLD: [llength $eco_new_cells] cells and [llength $eco_new_nets] nets added"
-  write_verilog $::env(ECO_OUT)
-  exit
-}
 
 # Scan chains as listed: each flop but the last of its chain, with the flop after it
 set chains_in [open $::env(ECO_CHAINS_IN)]

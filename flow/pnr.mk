@@ -48,8 +48,11 @@ endef
 check-floorplan: $(PNR_DIR)/2_place.def $(PNR_DIR)/scan_chains.txt scripts/check_floorplan.tcl
 	$(call floorplan_check,$(PNR_DIR)/2_place.def,$(PNR_DIR)/scan_chains.txt,$(PNR_DIR)/reports/2_place_floorplan_check.txt)
 
-check-floorplan-final: $(PNR_DIR)/6_final.def $(PNR_DIR)/scan_chains.txt scripts/check_floorplan.tcl
-	$(call floorplan_check,$(PNR_DIR)/6_final.def,$(PNR_DIR)/scan_chains.txt,$(PNR_DIR)/reports/6_final_floorplan_check.txt)
+# The chains of the final layout: HOLD_ECO=1 (see the routed stages) lengthens one of them.
+FINAL_CHAINS := $(PNR_DIR)/$(if $(filter 1,$(HOLD_ECO)),5_4_chains.txt,scan_chains.txt)
+
+check-floorplan-final: $(PNR_DIR)/6_final.def $(FINAL_CHAINS) scripts/check_floorplan.tcl
+	$(call floorplan_check,$(PNR_DIR)/6_final.def,$(FINAL_CHAINS),$(PNR_DIR)/reports/6_final_floorplan_check.txt)
 
 # The check must fail on a bank turned the wrong way.
 check-floorplan-bad: $(PNR_DIR)/2_place.def $(PNR_DIR)/scan_chains.txt scripts/check_floorplan.tcl
@@ -171,7 +174,24 @@ $(PNR_DIR)/5_3_recover.sha256: $(PNR_DIR)/5_route.sha256 FORCE
 $(PNR_DIR)/5_3_recover.odb: $(PNR_DIR)/5_3_recover.sha256 | $(PNR_DIR)/5_route.odb
 	$(call pnr_stage,flow/recover.tcl,5_3_recover)
 
-ROUTED_STAGE := $(if $(filter 1,$(POWER_RECOVERY)),5_3_recover,5_route)
+# HOLD on the routed database, for a layout built from a netlist without it (HOLD_ECO=1), and the
+# routing of its nets alone; the change lengthens one scan chain.
+RECOVERED_STAGE := $(if $(filter 1,$(POWER_RECOVERY)),5_3_recover,5_route)
+
+$(PNR_DIR)/5_4_hold.sha256: $(PNR_DIR)/$(RECOVERED_STAGE).sha256 FORCE
+	$(call pnr_checksum,eco/hold.tcl eco/common.tcl $(PNR_LATE) $(PNR_DIR)/$(RECOVERED_STAGE).sha256)
+
+$(PNR_DIR)/5_4_hold.odb $(PNR_DIR)/5_4_hold.v $(PNR_DIR)/5_4_chains.txt &: $(PNR_DIR)/5_4_hold.sha256 | $(PNR_DIR)/$(RECOVERED_STAGE).odb
+	$(call pnr_stage,eco/hold.tcl,5_4_hold,ECO_START=$(PNR_DIR)/$(RECOVERED_STAGE).odb ECO_OUT=$(PNR_DIR)/5_4_hold.odb \
+	    ECO_CHAINS_IN=$(PNR_DIR)/scan_chains.txt ECO_CHAINS_OUT=$(PNR_DIR)/5_4_chains.txt)
+
+$(PNR_DIR)/5_5_route.sha256: $(PNR_DIR)/5_4_hold.sha256 FORCE
+	$(call pnr_checksum,eco/route.tcl $(PNR_LATE) $(PNR_DIR)/5_4_hold.sha256)
+
+$(PNR_DIR)/5_5_route.odb: $(PNR_DIR)/5_5_route.sha256 | $(PNR_DIR)/5_4_hold.odb
+	$(call pnr_stage,eco/route.tcl,5_5_route,ECO_START=$(PNR_DIR)/5_4_hold.odb ECO_OUT=$@ ECO_RECORDS=$(PNR_DIR)/5_4_hold.odb.record)
+
+ROUTED_STAGE := $(if $(filter 1,$(HOLD_ECO)),5_5_route,$(RECOVERED_STAGE))
 
 $(PNR_DIR)/6_final.sha256: $(PNR_DIR)/$(ROUTED_STAGE).sha256 FORCE
 	$(call pnr_checksum,flow/final.tcl $(PNR_LATE) $(PNR_DIR)/$(ROUTED_STAGE).sha256)

@@ -6,34 +6,30 @@
 # the margin.
 
 LP_PNR := $(LP_DIR)/pnr
-LP_NETLIST := $(LP_DIR)/hold/txdpd.v
-LP_MAKE = $(MAKE) --no-print-directory LAYOUT_LEVEL=txdpd_lp POWER_RECOVERY=1 PNR_DIR=$(LP_PNR) NETLIST=$(LP_NETLIST) \
-    CHECK_NETLIST=$(LP_PNR)/6_final.v CHECK_CHAINS=$(LP_PNR)/scan_chains.txt
+LP_NETLIST := $(LP_DIR)/frozen/synth/txdpd.v
+LP_CHAINS := $(LP_PNR)/5_4_chains.txt
+LP_MAKE = $(MAKE) --no-print-directory LAYOUT_LEVEL=txdpd_lp POWER_RECOVERY=1 HOLD_ECO=1 PNR_DIR=$(LP_PNR) NETLIST=$(LP_NETLIST) \
+    CHECK_NETLIST=$(LP_PNR)/6_final.v CHECK_CHAINS=$(LP_CHAINS)
 
-.PHONY: lp-synth lp-ci-place lp-place lp-cts lp-route lp-layout lp-handoff lp-equiv lp-equiv-synth lp-equiv-place \
+.PHONY: lp-synth lp-ci-place lp-place lp-cts lp-route lp-layout lp-handoff lp-equiv lp-equiv-synth lp-equiv-place lp-equiv-hold \
     lp-check-floorplan lp-outline-bad lp-reports lp-scan-sim lp-scan-sim-bad lp-xcheck lp-signoff-own lp-image \
     lp-congestion lp-power-split
 
-lp-synth: $(LP_NETLIST) $(LP_DIR)/synth/cells_by_unit.txt
+lp-synth: $(LP_NETLIST) $(LP_DIR)/synth/txdpd.v $(LP_DIR)/synth/cells_by_unit.txt
 	@cat $(LP_DIR)/synth/summary.txt $(LP_DIR)/synth/cells_by_unit.txt
 
 $(LP_DIR)/synth/txdpd.v: | $(LP_DIR)/src/patched
 
 # The layout is built from the netlist that the level froze at its sign-off, that of its RTL without
-# the HOLD register, with HOLD added by eco/hold.tcl. A synthesis of the mended RTL moves about 25 um2
-# of cells elsewhere in the netlist and takes the start utilization past the fixed outline's 45%.
+# the HOLD register, and eco/hold.tcl adds HOLD to the routed database (HOLD_ECO). A synthesis of the
+# mended RTL moves about 25 um2 of cells elsewhere in the netlist and takes the start utilization past
+# the fixed outline's 45%.
 $(LP_DIR)/frozen/src/patched: $(LP_DIR)/src/patched lp/frozen.patch
 	rm -rf $(LP_DIR)/frozen/src
 	mkdir -p $(LP_DIR)/frozen/src
 	cp -r $(LP_DIR)/src/rtl $(LP_DIR)/frozen/src/
 	patch -s -p1 -d $(LP_DIR)/frozen/src < lp/frozen.patch
 	touch $@
-
-$(LP_DIR)/hold/txdpd.sha256: $(LP_DIR)/frozen/synth/txdpd.v FORCE
-	$(call pnr_checksum,eco/hold.tcl eco/common.tcl flow/settings.tcl $(LP_DIR)/frozen/synth/txdpd.v)
-
-$(LP_NETLIST): $(LP_DIR)/hold/txdpd.sha256
-	$(call layout_stage,$(LP_DIR)/hold,eco/hold.tcl,hold,LAYOUT_LEVEL=txdpd_lp ECO_NETLIST=$(LP_DIR)/frozen/synth/txdpd.v ECO_OUT=$@)
 
 # Stages
 lp-ci-place: lp-synth
@@ -66,8 +62,12 @@ lp-tree-trial-bad: lp-cts
 	sh tests/cases/tree_trial_bad/make_case.sh $(LP_PNR)/3_cts.def $(LP_PNR)/tree_trial_bad
 	$(call must_fail,$(call TRIAL_CHECK,$(LP_PNR)/tree_trial_bad/3_cts.def),$(LP_PNR)/tree_trial_bad/check.txt,^skew  *FAIL)
 
-# Proofs: the gated netlist and the placed netlist against the level's own RTL
-lp-equiv: lp-equiv-synth lp-equiv-place
+# Proofs: the frozen gated netlist and the placed netlist against the RTL without HOLD, and the
+# netlist with HOLD against the level's own RTL
+lp-equiv: lp-equiv-synth lp-equiv-place lp-equiv-hold
+
+lp-equiv-hold: $(LP_DIR)/equiv/hold/verdict.txt
+	@cat $<
 
 lp-equiv-synth: $(LP_DIR)/equiv/synth/verdict.txt
 	@cat $<
@@ -90,12 +90,12 @@ lp-reports: lp-layout
 	$(LP_MAKE) reports
 
 lp-scan-sim: lp-layout
-	SCAN_RUN_TIMEOUT=2700 bash tests/scan/run.sh $(LP_PNR)/6_final.v $(LP_PNR)/scan_chains.txt $(LP_DIR)/scan
+	SCAN_RUN_TIMEOUT=2700 bash tests/scan/run.sh $(LP_PNR)/6_final.v $(LP_CHAINS) $(LP_DIR)/scan
 
 # One inferred gate keeps the test input that synthesis tied low, so its flops stop in shift mode.
 lp-scan-sim-bad: lp-layout
-	sh tests/cases/scan_bad/make_case.sh $(LP_PNR)/6_final.v $(LP_PNR)/scan_chains.txt $(LP_DIR)/scan/bad_gate gate
-	$(call must_fail,SCAN_RUN_TIMEOUT=2700 bash tests/scan/run.sh $(LP_DIR)/scan/bad_gate/6_final.v $(LP_PNR)/scan_chains.txt \
+	sh tests/cases/scan_bad/make_case.sh $(LP_PNR)/6_final.v $(LP_CHAINS) $(LP_DIR)/scan/bad_gate gate
+	$(call must_fail,SCAN_RUN_TIMEOUT=2700 bash tests/scan/run.sh $(LP_DIR)/scan/bad_gate/6_final.v $(LP_CHAINS) \
 	    $(LP_DIR)/scan/bad_gate/run,$(LP_DIR)/scan/bad_gate/check.txt,^FAIL chain)
 
 # The metal revision's four-state bench, which reads CAP 0xD112
