@@ -391,8 +391,8 @@ UNIT_DIR := $(BUILD)/unit
 
 .PHONY: unit-fwd unit-est
 
-unit-fwd:
-	M=2 BUILD_DIR=$(UNIT_DIR)/fwd sh tests/unit/fwd/run.sh
+unit-fwd: hold-source
+	M=2 RTL_DIR=$(HOLD_DIR)/src/rtl BUILD_DIR=$(UNIT_DIR)/fwd sh tests/unit/fwd/run.sh
 
 unit-est:
 	M=2 BUILD=$(UNIT_DIR)/est sh tests/unit/est/run.sh

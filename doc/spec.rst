@@ -732,14 +732,15 @@ At run 013 the starting utilization was 44.80%. The 22 macro gates add 15.4 um2 
 and synthesis of the new RTL gave 18 um2 more of other cells, so the figure is now 44.95%, inside the
 floorplan check's band of 44.5% to 45.0%. The band leaves 11 um2 for further growth of the netlist.
 
-The level's netlist is frozen with that layout. A synthesis of the mended RTL, with the HOLD register
-(RTL freeze), gave 6,728.5 um2 after the scan swap and 45.01%, because the register moved synthesis's
-choices through the whole netlist. The layout is therefore built from the synthesis of the level's
-RTL without HOLD (lp/frozen.patch takes it out of a copy), with HOLD added by eco/hold.tcl before the
-floorplan. The script takes the clock gate that synthesis inferred for the settle counter into the
-loop control's cone, because its enable reads LOOP, and puts the register on the loop control's
-clock. This netlist decodes STALE apart from the block start, so the script gates three request
-pins and adds 19 cells. lp-equiv-synth proves the netlist against the level's own RTL.
+The level's netlist and layout are frozen with that run. A synthesis of the mended RTL, with the HOLD
+register (RTL freeze), gave 6,728.5 um2 after the scan swap and 45.01%, because the register moved
+synthesis's choices through the whole netlist. The layout is therefore built from the synthesis of the
+level's RTL without HOLD (lp/frozen.patch takes it out of a copy), and eco/hold.tcl adds HOLD to the
+routed database after the recovery stage (HOLD_ECO=1), whose nets are then routed alone. The script
+takes the clock gate that synthesis inferred for the settle counter into the loop control's cone,
+because its enable reads LOOP. This netlist decodes STALE apart from the block start, so the script
+gates three request pins and adds 19 cells. lp-equiv proves the frozen netlists against the RTL
+without HOLD and the netlist with HOLD against the level's own RTL.
 The macros, pins and regions are placed by the base's scripts on this outline. The level keeps no
 ECO rooms, since its RTL already has the late changes, and it spreads the 32 spare groups as the base
 does.

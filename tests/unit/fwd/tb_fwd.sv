@@ -521,10 +521,13 @@ module tb_fwd #(
     write_register(8'h01, 16'h00f8);
     expect_register(8'h01, 16'h0000);
 
-    // back-to-back write and read of a coefficient
+    // back-to-back write and read of a coefficient; the write sets HOLD, which a SWAP clears
     write_register(8'h45, 16'h0123);
     expect_register(8'h45, 16'h0123);
     write_register(8'h45, 16'h0000);
+    expect_register(8'h02, 16'h0040);
+    write_register(8'h03, 16'h0000);
+    expect_register(8'h02, 16'h0000);
 
     // unknown opcode and capture read of memory 3: CMD_ERR, cleared by the read
     command(32'h7000_0000);
