@@ -240,7 +240,14 @@ eco_touch_net $status_d
 set status_next [eco_net eco_hold_status_next]
 [$status_bit findITerm D] disconnect
 [$status_bit findITerm D] connect $status_next
-eco_gate AO22x1_ASAP7_75t_R eco_hold_status_next [list A1 $status_d A2 $select_n B1 $hold B2 $select Y $status_next]
+# On txdpd_lp the readback path into the status register is the level's latest, and that register's
+# clock comes early, so the gate there is the faster cell and stands at the register.
+if {$layout_level eq "txdpd_lp"} {
+  set status_gate [eco_gate AO22x2_ASAP7_75t_L eco_hold_status_next [list A1 $status_d A2 $select_n B1 $hold B2 $select Y $status_next]]
+  $status_gate setLocation {*}[$status_bit getLocation]
+} else {
+  eco_gate AO22x1_ASAP7_75t_R eco_hold_status_next [list A1 $status_d A2 $select_n B1 $hold B2 $select Y $status_next]
+}
 
 # Scan chains as listed: each flop but the last of its chain, with the flop after it
 set chains_in [open $::env(ECO_CHAINS_IN)]

@@ -174,8 +174,9 @@ $(PNR_DIR)/5_3_recover.sha256: $(PNR_DIR)/5_route.sha256 FORCE
 $(PNR_DIR)/5_3_recover.odb: $(PNR_DIR)/5_3_recover.sha256 | $(PNR_DIR)/5_route.odb
 	$(call pnr_stage,flow/recover.tcl,5_3_recover)
 
-# HOLD on the routed database, for a layout built from a netlist without it (HOLD_ECO=1), and the
-# routing of its nets alone; the change lengthens one scan chain.
+# HOLD on the routed database, for a layout built from a netlist without it (HOLD_ECO=1), the routing
+# of its nets alone and a threshold repair of the paths that it slowed; the change lengthens one scan
+# chain.
 RECOVERED_STAGE := $(if $(filter 1,$(POWER_RECOVERY)),5_3_recover,5_route)
 
 $(PNR_DIR)/5_4_hold.sha256: $(PNR_DIR)/$(RECOVERED_STAGE).sha256 FORCE
@@ -191,7 +192,13 @@ $(PNR_DIR)/5_5_route.sha256: $(PNR_DIR)/5_4_hold.sha256 FORCE
 $(PNR_DIR)/5_5_route.odb: $(PNR_DIR)/5_5_route.sha256 | $(PNR_DIR)/5_4_hold.odb
 	$(call pnr_stage,eco/route.tcl,5_5_route,ECO_START=$(PNR_DIR)/5_4_hold.odb ECO_OUT=$@ ECO_RECORDS=$(PNR_DIR)/5_4_hold.odb.record)
 
-ROUTED_STAGE := $(if $(filter 1,$(HOLD_ECO)),5_5_route,$(RECOVERED_STAGE))
+$(PNR_DIR)/5_6_setup.sha256: $(PNR_DIR)/5_5_route.sha256 FORCE
+	$(call pnr_checksum,eco/hold_setup.tcl $(PNR_LATE) $(PNR_DIR)/5_5_route.sha256)
+
+$(PNR_DIR)/5_6_setup.odb: $(PNR_DIR)/5_6_setup.sha256 | $(PNR_DIR)/5_5_route.odb
+	$(call pnr_stage,eco/hold_setup.tcl,5_6_setup,REPAIR_START=$(PNR_DIR)/5_5_route.odb REPAIR_OUT=$@)
+
+ROUTED_STAGE := $(if $(filter 1,$(HOLD_ECO)),5_6_setup,$(RECOVERED_STAGE))
 
 $(PNR_DIR)/6_final.sha256: $(PNR_DIR)/$(ROUTED_STAGE).sha256 FORCE
 	$(call pnr_checksum,flow/final.tcl $(PNR_LATE) $(PNR_DIR)/$(ROUTED_STAGE).sha256)
