@@ -174,8 +174,8 @@ $(LP_DIR)/synth/cells_by_unit.txt: $(LP_DIR)/synth/txdpd.v tools/cells_by_unit.t
 	mv $@.new $@
 
 # The layout is built from the synthesis of the level's RTL without HOLD (lp/lp.mk). That netlist and
-# the placed one are proved against that RTL, and the netlist with HOLD added on the routed database
-# against the level's own RTL, with the hints of its synthesis.
+# the placed one are proved against that RTL, and the synthesis of the level's own RTL against it. The
+# sign-off's equiv check proves the final netlist, HOLD included, against the latter synthesis.
 $(LP_DIR)/frozen/synth/inputs.sha256: $(LP_DIR)/frozen/src/patched FORCE
 	$(call checksum,$(LP_DIR)/frozen/src/rtl/*.v $(SDC_FUNC) tools/synth.tcl tools/tools.mk)
 
@@ -186,12 +186,12 @@ $(LP_DIR)/frozen/synth/txdpd.v: $(LP_DIR)/frozen/synth/inputs.sha256
 	    || { tail -n 30 $(@D)/synth.log; exit 1; }
 	grep -E 'FLOW-04[0-6]|PROOF-001|SEQ-011' $(@D)/synth.log > $(@D)/summary.txt
 
-$(LP_DIR)/equiv/synth/verdict.txt: $(LP_DIR)/frozen/synth/txdpd.v
-	$(call equiv_run,$(LP_DIR)/equiv/synth,$<,,,$(LP_DIR)/frozen/src/rtl/*.v,$(LP_DIR)/frozen/synth)
+$(LP_DIR)/equiv/synth/verdict.txt: $(LP_DIR)/synth/txdpd.v
+	$(call equiv_run,$(LP_DIR)/equiv/synth,$<,,,$(LP_DIR)/src/rtl/*.v,$(LP_DIR)/synth)
+
+$(LP_DIR)/equiv/frozen/verdict.txt: $(LP_DIR)/frozen/synth/txdpd.v
+	$(call equiv_run,$(LP_DIR)/equiv/frozen,$<,,,$(LP_DIR)/frozen/src/rtl/*.v,$(LP_DIR)/frozen/synth)
 
 LP_PLACED_NETLIST ?= $(LP_DIR)/pnr/2_place.v
 $(LP_DIR)/equiv/place/verdict.txt: $(LP_PLACED_NETLIST) $(LP_DIR)/frozen/synth/txdpd.v FORCE
 	$(call equiv_run,$(LP_DIR)/equiv/place,$<,scan_out,{scan_en: 0},$(LP_DIR)/frozen/src/rtl/*.v,$(LP_DIR)/frozen/synth)
-
-$(LP_DIR)/equiv/hold/verdict.txt: $(LP_DIR)/pnr/5_4_hold.v $(LP_DIR)/synth/txdpd.v
-	$(call equiv_run,$(LP_DIR)/equiv/hold,$<,scan_out,{scan_en: 0},$(LP_DIR)/src/rtl/*.v,$(LP_DIR)/synth)
