@@ -94,7 +94,7 @@ background m3-flow m3_flow
 # its early sign-off, beside the base's flow. Its bench is the metal revision's, run above on its own RTL.
 lp_flow() {
   local part
-  for part in lp-source lp-synth lp-equiv-synth lp-ci-place lp-outline-bad; do
+  for part in lp-source lp-synth lp-equiv-synth lp-equiv-frozen lp-ci-place lp-outline-bad; do
     echo "--- $part"
     make "$part" || return 1
   done
