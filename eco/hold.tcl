@@ -150,7 +150,8 @@ foreach pin $loop_pins {
 puts "loop control: [llength $loop_pins] pins of [dict size $loop_copies] copies of LOOP"
 
 # Manual requests: command bit 1 as it reaches the capture start and bit 2 as it reaches the block
-# start or STALE, gated by HOLD. The bit is also data for the register writes and samples, so from its
+# start or STALE, gated by HOLD, and each where it reaches the enable of its unit's clock gates, which
+# the layout's repair may drive from a copy of the decode. The bit is also data for the register writes and samples, so from its
 # copies the search follows each gate whose output reaches a data register too, and gates the pins
 # beyond, where the request is apart. Every gate on the way must be unate, so that the polarity of
 # the net is known.
@@ -195,7 +196,10 @@ proc request_pins {bit target} {
   return $pins
 }
 
-set requests {1 {^u_capture\.busy} capture 2 {^u_est\.u_est_seq\.state\[|^u_regs\.sticky\[3\]} estimate}
+set requests {
+  1 {^u_capture\.(busy|u_write_gate\.u_icg|clockgate)} capture
+  2 {^u_est\.(u_est_seq\.state\[|u_clock_gate\.u_icg|.*clockgate)|^u_regs\.sticky\[3\]} estimate
+}
 foreach {bit target name} $requests {
   set pins [request_pins $bit $target]
   if {[llength $pins] == 0} { error "no pin takes command bit $bit into the $name request alone" }
