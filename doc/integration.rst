@@ -9,14 +9,16 @@ interface.rst, and spec.rst describes the function.
 Views
 -----
 
-Three revisions are delivered. The base revision is the frozen RTL as routed by flow/. The ECO
-revision adds the denominator floor and the sticky clip flag to the routed base by the scripts in eco/,
-with the clock tree, the pins, their order and the outline unchanged. The metal revision adds the FLOOR
-status bit and the revision number to the routed ECO revision with the spare gates alone, so its cells
-and their places, the base layers and the upper metal (V5 to M9) are those of the ECO revision. The
-three are interchangeable in the floorplan of the chip. ``make handoff``, ``make eco-handoff`` and
-``make metal-handoff`` write the views into build/pnr/handoff/, build/eco/pnr/handoff/ and
-build/metal/pnr/handoff/. ``make signoff`` builds all four levels from a clean checkout, the derivative's views included, and
+Three revisions are delivered. The base revision is the frozen RTL as routed by flow/, with the HOLD
+register added to the routed database by eco/hold.tcl. The ECO revision adds the denominator floor and
+the sticky clip flag to the routed frozen base by the scripts in eco/, and then HOLD, with the clock
+tree, the pins, their order and the outline unchanged. The metal revision adds the FLOOR status bit
+and the revision number to the routed ECO revision with the spare gates alone, so its cells and their
+places, the base layers and the upper metal (V5 to M9) are those of the ECO revision. The three are
+interchangeable in the floorplan of the chip. ``make hold-handoff``, ``make eco-handoff`` and ``make
+metal-handoff`` write the views into build/hold/pnr/handoff/, build/eco/pnr/handoff/ and
+build/metal/pnr/handoff/. Every level has HOLD as interface.rst describes it, and CAP reads as it did
+in release 1.2, so firmware cannot tell these views from that release's by a register. ``make signoff`` builds all four levels from a clean checkout, the derivative's views included, and
 signs them off.
 
 The derivative txdpd_m3 is a fourth deliverable. It is the metal revision's function at M = 3 in a
@@ -95,15 +97,14 @@ Clocking
 --------
 
 clk enters at the middle of the north edge. At SS the clock tree's insertion delay is 265.3 ps in the
-base, the ECO and the metal revision and 253.0 ps in txdpd_m3 (run 011), and 302.3 ps in txdpd_lp
-(run 014). The port budgets count from the mean arrival of the clock at the port registers. The CFR
+base, the ECO and the metal revision, 269.3 ps in txdpd_m3 and 302.3 ps in txdpd_lp (run 015). The port budgets count from the mean arrival of the clock at the port registers. The CFR
 and DAC-interface neighbors launch and capture on the same clock spine with no retiming FIFO, so the
 chip's spine must deliver clk to this block's pin with the same latency, within the skew that the
 neighbors' budgets allow. Every level is held to 350 ps of insertion delay and 80 ps of skew. The
-derivative has a clock tree of its own on its larger die, with 29.8 ps of skew at SS in run 011.
+derivative has a clock tree of its own on its larger die, with 37.5 ps of skew at SS in run 015.
 txdpd_lp's tree also passes through the 101 gates that synthesis inferred, and each of its 22 macro
 clock pins is driven by an ICGx8DC_ASAP7_75t_L of its own wrapper, opened by the macro's chip enable.
-Run 014 measured 74.5 ps of skew on it at SS.
+Run 015 measured 74.5 ps of skew on it at SS.
 
 =============  =========  ========  ==================================================
 Interface      Edge       Budget    Meaning
@@ -140,11 +141,12 @@ Test
 Scan shift runs with scan_en high and clk at 100 MHz through 16 chains between scan_in[i] and
 scan_out[i] on the north edge. build/pnr/scan_chains.txt lists each chain's flops in shift order. The
 kit's scan flops have an inverting output, so each chain passes data true or inverted by its number of
-inversions, which the chain list and tests/scan/ give. The ECO revision's list is
-build/eco/pnr/scan_chains.txt: its chain 7 holds the clip flag and is one flop longer (429). The metal
-revision adds no flop and keeps the ECO revision's chains. The derivative's list is
+inversions, which the chain list and tests/scan/ give. The base's list is
+build/hold/pnr/scan_chains.txt: its chain 5 holds HOLD and is one flop longer (429). The ECO
+revision's list is build/eco/pnr/scan_chains.txt, whose chain 7 also holds the clip flag (429). The
+metal revision adds no flop and keeps the ECO revision's chains. The derivative's list is
 build/m3/pnr/scan_chains.txt, with 16 chains of 523 or 524 flops, and the low-power level's
-build/lp/pnr/scan_chains.txt, with 16 chains of 428 or 429 flops. The clock gates take scan_en as their
+build/lp/pnr/5_4_chains.txt, with 16 chains of 428 to 430 flops (HOLD in chain 5). The clock gates take scan_en as their
 test enable and are open during shift, the 101 gates that synthesis inferred in txdpd_lp and its 22
 macro gates included. The first stage of the reset synchronizer is the only register outside the
 chains.

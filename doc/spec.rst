@@ -512,7 +512,9 @@ die area                          24,987 um2              28,353.0 um2
 ================================  ======================  ======================
 
 The derivative's cells are 7,910.0 um2 from synthesis and 610.2 um2 of growth in the scan swap. Its
-needed core gives a height of 115.62 um for a 2:1 rectangle, which rounds up to 429 rows.
+needed core gives a height of 115.62 um for a 2:1 rectangle, which rounds up to 429 rows. The mended
+RTL's netlist (RTL freeze) takes 8,527.4 um2 after the scan swap and starts at 44.86% on this outline
+(run 015).
 
 Floorplan. The regions are the base's, scaled to the outline, and the capture pairs stay in the
 south-west as in the base. The covariance columns start at x = 129.492 um (west, MY) and 184.464 um
@@ -738,9 +740,13 @@ synthesis's choices through the whole netlist. The layout is therefore built fro
 level's RTL without HOLD (lp/frozen.patch takes it out of a copy), and eco/hold.tcl adds HOLD to the
 routed database after the recovery stage (HOLD_ECO=1), whose nets are then routed alone. The script
 takes the clock gate that synthesis inferred for the settle counter into the loop control's cone,
-because its enable reads LOOP. This netlist decodes STALE apart from the block start, so the script
-gates three request pins and adds 19 cells. lp-equiv proves the frozen netlists against the RTL
-without HOLD and the netlist with HOLD against the level's own RTL.
+because its enable reads LOOP. This netlist decodes STALE apart from the block start, and the layout's
+repair drives the estimator gate's enable from its own copy of the decode, so the script gates four
+request pins and adds 20 cells. Its STATUS gate is an AO22x2 in LVT at the register, because the
+readback path into STATUS is the level's latest, and a last stage (eco/hold_setup.tcl) moves the
+logic cells of each path under the recovery's 10 ps margin from RVT to LVT (45 cells in run 015).
+lp-equiv proves the synthesis of the level's RTL against it and the frozen netlists against the RTL
+without HOLD, and the sign-off's equiv check proves the final netlist against that synthesis.
 The macros, pins and regions are placed by the base's scripts on this outline. The level keeps no
 ECO rooms, since its RTL already has the late changes, and it spreads the 32 spare groups as the base
 does.

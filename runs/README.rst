@@ -26,6 +26,7 @@ Run                            Stage reached       WNS     TNS    Hold   Overflo
 012_power_split                metal, power only   -       -      -      -         -       97.2 mW
 013_low_power                  lp, SIGNOFF OPEN    +11.7   0      +10.8  0         0       7,345 cells
 014_macro_clock_gates          lp, SIGNOFF PASS    +12.8   0      +11.8  0         0       7,417 cells
+015_hold_register              all five, PASS      +12.8   0      +1.7   0         0       9,162 cells
 =============================  ==================  ======  =====  =====  ========  ======  ============
 
 Run 011's row gives the worst setup and hold slack over its four levels and the derivative's cell
@@ -33,7 +34,10 @@ area. Run 012 ran only the power check on the metal revision's release layout, a
 power. Run 013 is the low-power level's first full pass, whose one open item was the power goal
 (94.1 mW against 87.4). Run 014 is the level with a clock gate in each SRAM wrapper: SIGNOFF PASS with
 41.4 mW, after a first pass that failed on the slew of one scan_en leaf; it recorded the rows
-txdpd_lp of runs/signoff.csv. The synthesis slack of run 001 is the tool's estimate with ideal wires before placement. The areas are
+txdpd_lp of runs/signoff.csv. Run 015 adds the HOLD register to every level, as an ECO on the frozen
+layouts of the M = 2 levels and txdpd_lp and in a new layout of the derivative, and recorded every row
+of runs/signoff.csv; its row gives the worst setup and hold over the five levels and the derivative's
+cell area. The synthesis slack of run 001 is the tool's estimate with ideal wires before placement. The areas are
 standard-cell areas, without macros (3,511 um2). drc_windows.rst records the DRC draws made on the
 layouts of run 007, which are those of runs 005 and 006, on the metal revision's layout of run 009 and on
 the derivative's layout of run 010, which run 011 rebuilt.
