@@ -63,7 +63,7 @@ lp-tree-trial-bad: lp-cts
 	$(call must_fail,$(call TRIAL_CHECK,$(LP_PNR)/tree_trial_bad/3_cts.def),$(LP_PNR)/tree_trial_bad/check.txt,^skew  *FAIL)
 
 # Proofs: the synthesis of the level's own RTL against it, and the frozen gated netlist and the placed
-# netlist against the RTL without HOLD. eqcheck's proof of the routed netlist with HOLD, whose gated
+# netlist against the RTL without HOLD. The equivalence proof of the routed netlist with HOLD, whose gated
 # clocks run through the tree's buffers, found no relation between the registers within its budget
 # (exit 2); the sign-off's equiv check proves that netlist against the synthesis of the level's RTL.
 lp-equiv: lp-equiv-synth lp-equiv-frozen lp-equiv-place

@@ -78,9 +78,9 @@ synthesis overflowed the fixed outline by 3 um2:
 - The second sign-off of the level ran beside the metal revision's and was killed by the machine for
   memory after its macros check; it was run again alone.
 
-eqcheck's own proof of txdpd_lp's routed netlist with HOLD, whose gated clocks run through the tree's
-buffers, ended undecided (no relation between the registers found, exit 2); it is not run. The
-level's proofs are its own RTL's synthesis against that RTL and the frozen netlists against the RTL
+The project's own equivalence proof of txdpd_lp's routed netlist with HOLD, whose gated clocks run
+through the tree's buffers, ended undecided (no relation between the registers found, exit 2); it is
+not run. The level's proofs are its own RTL's synthesis against that RTL and the frozen netlists against the RTL
 without HOLD, and the sign-off's equiv check proves the final netlist against that synthesis.
 
 Sign-off

@@ -62,7 +62,7 @@ Open points, with their detail in runs/ and doc/:
 
 - Run 015 signed the levels off in parts: one `make signoff` over the four levels other than txdpd_lp, and txdpd_lp's sign-off and the own checks of the ECO revision, txdpd_m3 and txdpd_lp on a later clone with the same layouts of those four (runs/015). No single `make signoff` over all five levels has passed since the HOLD change, and release 1.3, `make release` after one, has not been run.
 - The DRC deck has drawn only part of each die's windows. On run 015's layouts each level has its default draw alone (56 of 276 windows on the M = 2 levels); the wider draws of runs/drc_windows.rst were made on the layouts before HOLD.
-- txdpd_lp's routed netlist with HOLD is proved against the synthesis of its RTL by the sign-off's equiv check only: eqcheck's own proof of it ended undecided (runs/015).
+- txdpd_lp's routed netlist with HOLD is proved against the synthesis of its RTL by the sign-off's equiv check only: the project's own equivalence proof of it ended undecided (runs/015).
 - txdpd_lp's clock skew is 74.5 ps against the 80 ps limit; its rise from 43.8 ps in run 013 is only partly traced (runs/014).
 - The final netlists' match to the RTL rests partly on random cycles (sign-off rtl check); the synthesized and late-change netlists are proved in full, txdpd_lp's as above.
 - Sign-off counts the mutant survivors that are proved unobservable (doc/design_review.rst); the est_seq proof starts from one reset cycle.
