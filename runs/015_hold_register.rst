@@ -158,6 +158,8 @@ Continuous integration
 ----------------------
 
 ``bash .ci/run`` on a clean clone of commit 79fdb06 with an empty HOME passed 26 of 26 in 17 min
-8 s, while the sign-off runs of the metal revision and of txdpd_lp shared the machine. The first run,
+8 s, while the sign-off runs of the metal revision and of txdpd_lp shared the machine, and on commit
+d52c7f3, whose later changes are documents and comments only, in 13 min 11 s with nothing else
+running. The first run,
 on b6b5b47, failed one step: the forward unit bench read STATUS without HOLD on the derivative's RTL
 (six reads), which commit e6fbd83 mended.

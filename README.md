@@ -83,7 +83,7 @@ floorplan check, equivalence of the placed netlist and the early sign-off for th
 derivative and txdpd_lp, the early sign-off of the ECO and metal revisions, the unit benches, the
 survivor proofs, the proofs of txdpd_lp's macro clock gates, and the HOLD bench (tb/hold_tb.sv) on
 every level's RTL with its bad case on the frozen RTL. It ends with `N passed, M failed`. On commit
-79fdb06 it passed 26 of 26 in 17 min 8 s, with two sign-off runs beside it (runs/015).
+d52c7f3, with nothing else running, it passed 26 of 26 in 13 min 11 s (runs/015).
 
 `make signoff` rebuilds every level from a clean checkout to GDS, runs the sign-off command and the
 own checks on each, and records the figures in runs/signoff.csv. `LEVELS=` narrows it, for example
